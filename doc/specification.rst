@@ -51,6 +51,11 @@ synthesized slice comes nearest the planned 30,000 cells there: 29,271 cells
 at 3 and 31,099 at 4 (first synthesis, runs/synth_taps.rst). Throughput is
 the same at every setting.
 
+The cell counts are estimates of 30,000 cells a slice and 12,000 cells at the
+top level, about 132,000 for the die. The size ceiling of each level is twice
+its estimate, 60,000 cells a slice and 24,000 at the top, because synthesis
+settings alone move the count by about half.
+
 
 2 Function
 ==========

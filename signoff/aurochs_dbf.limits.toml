@@ -57,3 +57,9 @@ macro_mw.element_phy = 35.0
 [[goal]]
 figure = "bench_element_msps"
 min = 125
+
+# Outline at RTL freeze: the bounding box of the L, 471.69 x 311.04 um, from
+# 150.39 um slices at 53% utilization and 10.26 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 146750

@@ -29,3 +29,8 @@ macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeram_256x128 = 1.5
 macro_mw.fakeram7_128x64 = 1.5
 macro_mw.fakeregfile_128x64 = 1.5
+
+# Outline at RTL freeze: 150.39 um square, the routed slice at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22620
