@@ -35,3 +35,15 @@ set_input_delay {*}$clk_outside -min 0   [get_ports scan_en]
 # and its setup is judged by the shift mode's constraints at sign-off. The flow
 # drops its setup check here and keeps the hold check of every shift path.
 set_false_path -setup -from [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Input hold against the die's clock
+# ----------------------------------------------------------------------------
+
+# The top's mean clock arrival counts its own registers only. The die's mean,
+# which flat timing and the feeder see, also counts the slices' registers and
+# lies 16 ps earlier at FF (flat timing of the 150.39 um layouts). The flow
+# therefore repairs the inputs timed by clk for hold against a reference
+# 25 ps earlier. The sign-off budget stays at 0 ps from the die's mean.
+set_input_delay {*}$clk_outside -min -25 $cin_inputs
+set_input_delay {*}$clk_outside -min -25 $clk_scan_in

@@ -621,20 +621,21 @@ At RTL freeze the outline is derived from the routed slice (runs/slice_route2.rs
 It holds 5,276.5 um² of cells, about 60 um² of taps and 6,260 um² of SRAMs,
 11,597 um² in all, which is 51.8% of the 149.58 um core. At the specified 53%
 the core would be sqrt(11,597 / 0.53) = 147.9 um, or 148.23 um on the 0.27 um
-rows, and the outline 150.39 um. The following table gives the outline that
-follows from it, beside the one that the current layouts use.
+rows, and the outline 150.39 um. The layouts of both levels use that
+outline (runs/outline_freeze.rst). The following table gives it beside the
+first layouts' outline.
 
 =================  =======================  =======================
-Item               Derived at 53%           Current layouts
+Item               Outline at RTL freeze    First layouts
 =================  =======================  =======================
 slice outline      150.39 um                151.74 um (51.8%)
 die bounding box   471.69 x 311.04 um       475.74 x 313.74 um
-notch              150.39 x 124.42 um       151.74 x 126.09 um
-L area             128,003 um²              130,126 um²
+notch              150.39 x 124.47 um       151.74 x 126.09 um
+L area             127,995 um²              130,126 um²
 =================  =======================  =======================
 
-The current layouts keep the larger outline until the next layout pass of
-both levels, because a smaller slice moves every pin and macro of the top.
+The notch is 0.4 of the die height, 124.42 um, rounded up to the 0.27 um
+rows. The routed slice holds 52.8% of its core on this outline.
 
 
 

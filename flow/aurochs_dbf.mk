@@ -167,7 +167,7 @@ $(TOP_ROUTE_IMAGE): $(TOP_OUT)/6_final.def flow/top_image.tcl
 top-cts:         $(TOP_LAYOUT)/4_1_cts.odb
 top-route:       $(TOP_LAYOUT)/5_2_route.odb
 top-finish:      $(TOP_FINAL)
-top-gds:         $(TOP_OUT)/6_final.gds
+top-gds:         $(TOP_FINAL) $(TOP_OUT)/6_final.gds
 top-route-image: $(TOP_ROUTE_IMAGE)
 
 # The picture comes from the DEF, which the viewer reads.

@@ -31,10 +31,15 @@ top route 4        aurochs_dbf   GDS        +186.0    0          +9.7       0   
 top drop 2         aurochs_dbf   GDS        +125.7    0          +10.2      0         0         n.a.        top_ir.rst
 top route 5        aurochs_dbf   GDS        +225.3    0          +10.0      0         0         1,573.1     top_route.rst
 top handoff        aurochs_dbf   GDS        +207.3    0          +8.4       0         n.a.      n.a.        signoff_top.rst
+slice freeze       dbf_slice     GDS        +31.4     0          +10.8      1         0         5,289.8     outline_freeze.rst
+top freeze 2       aurochs_dbf   GDS        +216.5    0          +9.0       0         0         1,578.8     outline_freeze.rst
+top freeze 3       aurochs_dbf   GDS        +205.2    0          +9.6       0         0         1,596.1     outline_freeze.rst
 =================  ============  =========  ========  =========  =========  ========  ========  ==========  ========================
 
 Area is the standard-cell area without taps, fill and macros. The synthesis
 runs that set ``TAPS`` are in ``synth_taps.rst``, and the first coverage and
 mutant runs of the testbench in ``bench_mutants.rst``. The whole sign-off
 runs of both levels are in ``signoff_top.rst``, and their figures in
-``signoff.csv``.
+``signoff.csv``. The layouts on the outline of RTL freeze (150.39 um slices)
+are in ``outline_freeze.rst``; the overflow of the slice there is one track
+over the derated capacity of one M6 edge.

@@ -23,17 +23,19 @@ $slice_settings eval [list source $::env(FLOW_DIR)/settings/dbf_slice.tcl]
 set slice_side [expr {[$slice_settings eval {set core_side}] + 2 * [$slice_settings eval {set core_margin}]}]
 interp delete $slice_settings
 
-# Three columns of slices with two channels, two rows with one.  With
-# S = 151.74 (TAPS = 3) and 10.26 um channels (38 rows of 0.27 um):
-#   die width     3 S + 2 channels = 475.74 um
-#   die height    2 S + 1 channel  = 313.74 um
-#   notch         S wide (32% of the width) by 126.09 um (40% of the
-#                 height), which leaves a strip of 35.91 um over u_slice1
-#   center column S = 151.74 um wide, from the south edge: PHY 48 um, halo
-#                 10 um, output row 8.1 um, banks 42 um, 43.6 um of logic
-#   bank row      8 x 16.72 um in S + 1 channel, four pin gaps of 7.06 um
+# Three columns of slices with two channels, two rows with one.  With the
+# outline of RTL freeze, S = 150.39 um, and 10.26 um channels (38 rows of
+# 0.27 um), as the specification derives them (section 10.1):
+#   die width     3 S + 2 channels = 471.69 um
+#   die height    2 S + 1 channel  = 311.04 um
+#   notch         S wide (32% of the width) by 0.4 H = 124.42 um, rounded up
+#                 to the 0.27 um rows, 124.47 um, which leaves a strip of
+#                 36.18 um over u_slice1
+#   center column S = 150.39 um wide, from the south edge: PHY 48 um, halo
+#                 10 um, output row 8.1 um, banks 42 um, 42.29 um of logic
+#   bank row      8 x 16.72 um in S + 1 channel, four pin gaps of 6.72 um
 set channel          10.26
-set notch_height     126.09
+set notch_height     124.47
 set die_width        [expr {3 * $slice_side + 2 * $channel}]
 set die_height       [expr {2 * $slice_side + $channel}]
 set notch_x          [expr {2 * $slice_side + 2 * $channel}]

@@ -74,10 +74,14 @@ set macro_clock_spacing {M4 0.072 M5 0.072 M6 0.072 M7 0.072}
 # every corner while the tree shrinks at FF, and its capture flop needs 90 ps
 # of hold. The chain runs down the channel east of the center column, clear
 # of the bank halos, and west along the output row, with a buffer about every
-# 60 um. It leads by 135 ps at FF after the tree and 110 ps when extracted.
+# 60 um. The channel buffers stand 2 um inside the channel's east edge, east
+# of the bank row and its halo, and the first one just below the clock pins
+# at the notch's inner corner.
 set phy_clock_pin    clk
 set phy_clock_buffer BUFx12f_ASAP7_75t_L
-set phy_clock_path   {{322.0 183.0} {322.0 125.0} {322.0 66.0} {262.0 60.0}}
+set phy_chain_x      [expr {$notch_x - 2.0}]
+set phy_clock_path   [list [list $phy_chain_x [expr {$notch_y - 4.65}]] [list $phy_chain_x 125.0] \
+                           [list $phy_chain_x 66.0] {262.0 60.0}]
 set phy_advance_min  60
 set phy_launch       {u_output_pack.tx_data* u_output_pack.tx_ctrl*}
 

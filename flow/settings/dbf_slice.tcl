@@ -15,17 +15,18 @@ set macro_lef_copies {fakeregfile_128x64}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is a square that holds cells and macros at 53% once the layout
-# is finished.  From the synthesized netlist (TAPS = 3):
-#   cells 4,433 um2 + scan swap 7,771 flops x 0.073 um2  = 5,000 um2
-#   + 10% for repair, hold buffers and clock tree          = 5,500 um2
-#   + taps 63 um2 + macros 6,260 um2                        = 11,823 um2
-#   core side sqrt(11,823 / 0.53) = 149.4 um, rounded up to the 0.27 um rows
-set core_side        149.58
+# The outline is the one derived at RTL freeze (specification, section 10.2):
+# the routed slice of the first layout held 11,597 um2 of cells, taps and
+# SRAMs, and at 53% that needs a core of sqrt(11,597 / 0.53) = 147.9 um,
+# 148.23 um on the 0.27 um rows, for an outline of 150.39 um.
+set core_side        148.23
 set core_margin      1.08
 set site             asap7sc7p5t
 set target_util      0.53
-set util_band        {0.47 0.56}
+# At the floorplan the core holds the synthesized cells, taps and SRAMs
+# (49.0%); the scan swap then adds 2.6 points and the allowance for repair
+# and the clock tree 2.3 more.
+set util_band        {0.47 0.54}
 
 # Macros stand upright in a column on the west edge and in a row on the north
 # edge, with the M4 pins of their west side turned to face east. The west
