@@ -31,12 +31,17 @@ FLAT_TOP_DIR     ?= $(BUILD)/aurochs_dbf
 FLAT_SLICE_DIR   ?= $(BUILD)/dbf_slice
 FLAT_SDC         ?= constraints/aurochs_dbf.func.sdc
 FLAT_LOG         ?= $(CHECKS_DIR)/flat_timing.log
+FLAT_REPORTS     ?= $(basename $(FLAT_LOG))
+
+TOP_STITCHED_NETLIST ?= $(BUILD)/aurochs_dbf/layout/3_2_stitch.v
+TOP_SCAN_CHAINS      ?= $(BUILD)/aurochs_dbf/layout/3_2_scan_chains.txt
 
 # need FILES,CHECK: a missing input fails that check
 need = @for file in $(1); do test -f $$file || { echo "CHECK $(2) FAIL - - (missing $$file)"; exit 1; }; done
 
 CHECK_TARGETS := check-flat-timing check-slvt-share check-utilization-placed check-utilization-routed check-channels \
-                 check-output-latency check-reset-sim check-reset-sim-gates check-scan-shift check-phy-ir
+                 check-output-latency check-reset-sim check-reset-sim-gates check-scan-shift check-scan-shift-die \
+                 check-phy-ir
 
 .PHONY: checks test-checks $(CHECK_TARGETS)
 
@@ -47,17 +52,16 @@ CHECK_TARGETS := check-flat-timing check-slvt-share check-utilization-placed che
 check-slvt-share:
 	$(CHECK)/slvt_share.py --slice $(SLICE_NETLIST) --top $(TOP_NETLIST) --limit 35
 
-# The slice outline is sized for 53% once routed, and 10% of the cell area is
-# kept for repair, hold buffers and the clock tree.  That reserve is about
-# 2.3 points of the core, so a placed slice sits near 50.6%, and 47% to 56%
-# is accepted there as in the floorplan settings.  Routed, 50% to 56% is
-# accepted: 3 points are 690 um2, more than the whole reserve, and a slice
-# outside that band no longer fits the outline derivation.
+# The routed slice must sit at 53% of its core, within a point.  The
+# specification keeps 10% of the synthesized and scan-swapped cell area,
+# 500 um2 or 2.3 points of the 148.23 um core, for repair, hold buffers and
+# the clock tree.  A placed slice has spent none or part of it, so it must
+# lie between 52% less that allowance and the routed ceiling.
 check-utilization-placed:
-	$(CHECK)/utilization.py --def $(SLICE_PLACED_DEF) --lef $(SLICE_LEFS) --band 47 56
+	$(CHECK)/utilization.py --def $(SLICE_PLACED_DEF) --lef $(SLICE_LEFS) --band 49.7 54
 
 check-utilization-routed:
-	$(CHECK)/utilization.py --def $(SLICE_ROUTED_DEF) --lef $(SLICE_LEFS) --band 50 56
+	$(CHECK)/utilization.py --def $(SLICE_ROUTED_DEF) --lef $(SLICE_LEFS) --band 52 54
 
 check-channels:
 	$(CHECK)/channels.py --def $(TOP_PLACED_DEF) --lef $(SLICE_ABSTRACT) --limit 12
@@ -70,11 +74,13 @@ check-phy-ir:
 
 # Both levels flat, with each slice's SPEF under its instance, at SS for setup
 # and FF for hold. The result line comes from the script, and a run that ends
-# without one fails.
+# without one fails. The reports of each corner are written beside the log
+# (flat_timing_ss.rpt, flat_timing_ff.rpt).
 .PHONY: check-flat-timing
 check-flat-timing:
 	@mkdir -p $(dir $(FLAT_LOG))
 	@PLATFORM_DIR=$(PLATFORM_DIR) PHY_VIEWS=$(abspath views/element_phy) SDC_FILE=$(abspath $(FLAT_SDC)) \
+	  REPORT_PREFIX=$(abspath $(FLAT_REPORTS)) \
 	  TOP_NETLIST=$(abspath $(FLAT_TOP_DIR))/6_final.v SLICE_NETLIST=$(abspath $(FLAT_SLICE_DIR))/6_final.v \
 	  TOP_SPEF_SLOW=$(abspath $(FLAT_TOP_DIR))/6_final_slow.spef TOP_SPEF_FAST=$(abspath $(FLAT_TOP_DIR))/6_final_fast.spef \
 	  SLICE_SPEF_SLOW=$(abspath $(FLAT_SLICE_DIR))/6_final_slow.spef SLICE_SPEF_FAST=$(abspath $(FLAT_SLICE_DIR))/6_final_fast.spef \
@@ -129,6 +135,22 @@ check-scan-shift: $(CELL_MODELS)/models.f
 	  $(abspath $(SCAN_CHAINS))) $(abspath $(STITCHED_NETLIST) $(MACRO_MODELS) tests/scan/tb_scan_shift.sv) -f $(abspath $<))
 	@$(CHECK)/sim_verdict.py scan_shift $(CHECKS_DIR)/scan/sim.log $$(cat $(CHECKS_DIR)/scan/sim.status)
 
+# Every die chain from its top port, through the slice chains as placed in the
+# top.  A slice entry in the top list counts as that slice chain's flops.
+# The PHY stub leaves lock floating, which only reaches flop data inputs that
+# shift mode does not select.
+DIE_CHAINS := $(CHECKS_DIR)/scan_die_chains.args
+PHY_STUB   := views/element_phy/element_phy_stub.v
+
+check-scan-shift-die: $(CELL_MODELS)/models.f
+	$(call need,$(TOP_STITCHED_NETLIST) $(TOP_SCAN_CHAINS) $(STITCHED_NETLIST) $(SCAN_CHAINS),scan_shift_die)
+	@reason=$$(python3 tests/scan/die_chains.py $(SCAN_CHAINS) $(TOP_SCAN_CHAINS) 2>&1 > $(DIE_CHAINS)) || \
+	  { echo "CHECK scan_shift_die FAIL - - ($$reason)"; exit 1; }
+	$(call simulate,tb_scan_shift_die,$(CHECKS_DIR)/scan_die, \
+	  $(GATE_SIM_OPTIONS) $$(cat $(abspath $(DIE_CHAINS))) $(abspath $(TOP_STITCHED_NETLIST) $(STITCHED_NETLIST) \
+	  $(MACRO_MODELS) $(PHY_STUB) tests/scan/tb_scan_shift_die.sv) -f $(abspath $<))
+	@$(CHECK)/sim_verdict.py scan_shift_die $(CHECKS_DIR)/scan_die/sim.log $$(cat $(CHECKS_DIR)/scan_die/sim.status)
+
 # ----------------------------------------------------------------------------
 # All checks and their failure tests
 # ----------------------------------------------------------------------------
@@ -137,7 +159,7 @@ check-scan-shift: $(CELL_MODELS)/models.f
 checks:
 	@$(MAKE) --no-print-directory -k $(CHECK_TARGETS)
 
-CHECK_TESTS := $(foreach name,slvt_share utilization channels output_latency reset_sim scan_shift phy_ir, \
+CHECK_TESTS := $(foreach name,slvt_share utilization channels output_latency reset_sim scan_shift scan_shift_die phy_ir, \
                  tests/scripts/$(name)_fails.sh)
 
 test-checks:

@@ -16,9 +16,31 @@ proc fail {reason} {
   exit 1
 }
 
-foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF_SLOW TOP_SPEF_FAST SLICE_SPEF_SLOW SLICE_SPEF_FAST SDC_FILE PHY_VIEWS} {
+foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF_SLOW TOP_SPEF_FAST SLICE_SPEF_SLOW SLICE_SPEF_FAST SDC_FILE PHY_VIEWS REPORT_PREFIX} {
   if {![info exists ::env($name)]} { fail "$name is not set" }
-  if {$name ne "PHY_VIEWS" && ![file isfile $::env($name)]} { fail "missing $::env($name)" }
+  if {$name ni {PHY_VIEWS REPORT_PREFIX} && ![file isfile $::env($name)]} { fail "missing $::env($name)" }
+}
+
+# Reports by corner, beside the log
+set reports [dict create slow $::env(REPORT_PREFIX)_ss.rpt fast $::env(REPORT_PREFIX)_ff.rpt]
+dict for {corner file} $reports {
+  close [open $file w]
+}
+
+proc add_to_report {corner text} {
+  set channel [open [dict get $::reports $corner] a]
+  puts $channel $text
+  close $channel
+}
+
+# report_paths TITLE CORNER OPTIONS...: one titled report_checks for each
+# list of options, into the log and the corner's report
+proc report_paths {title corner args} {
+  puts "---- $title"
+  add_to_report $corner "---- $title"
+  foreach options $args {
+    tee -file [dict get $::reports $corner] -append [list report_checks -corner $corner {*}$options]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -99,32 +121,27 @@ set phy_inputs    [get_pins {u_phy/tx_data* u_phy/tx_ctrl*}]
 foreach {title corner delay} {
   "slice outputs to the top, setup at SS" slow max
   "slice outputs to the top, hold at FF"  fast min} {
-  puts "---- $title"
-  report_checks -path_delay $delay -corner $corner -through $slice_outputs -group_path_count 3 -digits 1
+  report_paths $title $corner [list -path_delay $delay -through $slice_outputs -group_path_count 3 -digits 1]
 }
 foreach {title corner delay} {
   "top to PHY, setup at SS" slow max
   "top to PHY, hold at FF"  fast min} {
-  puts "---- $title"
-  report_checks -path_delay $delay -corner $corner -to $phy_inputs -group_path_count 3 -digits 1
+  report_paths $title $corner [list -path_delay $delay -to $phy_inputs -group_path_count 3 -digits 1]
 }
 foreach {title corner delay} {
   "broadcast to the slices, setup at SS" slow max
   "broadcast to the slices, hold at FF"  fast min} {
-  puts "---- $title"
-  report_checks -path_delay $delay -corner $corner -through $broadcast -group_path_count 3 -digits 1
+  report_paths $title $corner [list -path_delay $delay -through $broadcast -group_path_count 3 -digits 1]
 }
 
 # ----------------------------------------------------------------------------
 # Whole design
 # ----------------------------------------------------------------------------
 
-puts "---- worst setup at SS"
-report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 1
-report_checks -path_delay max -corner slow -digits 1
-puts "---- worst hold at FF"
-report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1
-report_checks -path_delay min -corner fast -digits 1
+report_paths "worst setup at SS" slow {-path_delay max -group_path_count 5 -format end -digits 1} \
+  {-path_delay max -digits 1}
+report_paths "worst hold at FF" fast {-path_delay min -group_path_count 5 -format end -digits 1} \
+  {-path_delay min -digits 1}
 
 # Early and late arrival of the rising clk edge at a pin
 proc rise_arrival {pin corner} {
@@ -167,15 +184,16 @@ set setup_tns  [total_negative_slack -max -corner slow]
 set hold_wns   [worst_slack -min -corner fast]
 set hold_tns   [total_negative_slack -min -corner fast]
 
-puts "flat timing summary"
+set summary [list "flat timing summary"]
 foreach {name value} [list \
   setup_wns_ss_ps $setup_wns setup_tns_ss_ps $setup_tns hold_wns_ff_ps $hold_wns hold_tns_ff_ps $hold_tns \
   slice_out_setup_ss_ps $edge_setup slice_out_hold_ff_ps $edge_hold \
   broadcast_setup_ss_ps $bc_setup broadcast_hold_ff_ps $bc_hold \
   phy_setup_ss_ps $phy_setup phy_hold_ff_ps $phy_hold \
   phy_clock_lead_ss_ps $lead(slow) phy_clock_lead_ff_ps $lead(fast)] {
-  puts [format "  %-24s %10.1f" $name $value]
+  lappend summary [format "  %-24s %10.1f" $name $value]
 }
+puts [join $summary "\n"]
 
 # ----------------------------------------------------------------------------
 # Result
@@ -184,8 +202,10 @@ foreach {name value} [list \
 set worst [expr {min($setup_wns, $hold_wns)}]
 set note [format "setup ss %.1f ps, hold ff %.1f ps, PHY hold ff %.1f ps, PHY lead ff %.1f ps" \
   $setup_wns $hold_wns $phy_hold $lead(fast)]
-if {$worst < 0} {
-  puts [format "CHECK flat_timing FAIL %.1f 0 (%s)" $worst $note]
-  exit 1
+set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
+set result [format "CHECK flat_timing %s %.1f 0 (%s)" $verdict $worst $note]
+foreach corner [dict keys $reports] {
+  add_to_report $corner [join [concat $summary [list $result]] "\n"]
 }
-puts [format "CHECK flat_timing PASS %.1f 0 (%s)" $worst $note]
+puts $result
+if {$verdict eq "FAIL"} { exit 1 }

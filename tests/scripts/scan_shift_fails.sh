@@ -5,16 +5,18 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/checks/tests/scan_shift
-mkdir -p "$work"
 cd "$root"
+build=${BUILD:-build}
+netlist=${STITCHED_NETLIST:-$build/dbf_slice/3_2_stitch.v}
+work=$build/checks/tests/scan_shift
+mkdir -p "$work"
 
 # Swap the driver of scan_out[0] between buffer and inverter
 sed -e 's/^\( *\)BUFx2_ASAP7_75t_R scan_out_drive_0 /\1SWAPPED scan_out_drive_0 /' \
     -e 's/^\( *\)INVx2_ASAP7_75t_R scan_out_drive_0 /\1BUFx2_ASAP7_75t_R scan_out_drive_0 /' \
     -e 's/^\( *\)SWAPPED scan_out_drive_0 /\1INVx2_ASAP7_75t_R scan_out_drive_0 /' \
-    build/dbf_slice/3_2_stitch.v > "$work/inverted.v"
-if cmp -s build/dbf_slice/3_2_stitch.v "$work/inverted.v"; then
+    "$netlist" > "$work/inverted.v"
+if cmp -s "$netlist" "$work/inverted.v"; then
   echo "scan_shift_fails: no driver of scan_out[0] found"
   exit 1
 fi

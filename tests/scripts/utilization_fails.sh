@@ -21,6 +21,6 @@ if make --no-print-directory check-utilization-placed \
   echo "utilization_fails: a slice without macros passed"
   exit 1
 fi
-grep -q '^CHECK utilization FAIL [0-9.]*% 47-56%' "$work/check.log" || {
+grep -q '^CHECK utilization FAIL [0-9.]*% 49.7-54%' "$work/check.log" || {
   echo "utilization_fails: failed for another reason"; cat "$work/check.log"; exit 1; }
 echo "utilization_fails: rejected, $(grep '^CHECK' "$work/check.log")"
