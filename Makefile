@@ -168,26 +168,7 @@ signoff:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF := $(BUILD)/handoff
-
-handoff:
-	$(MAKE) --no-print-directory gds LEVEL=dbf_slice
-	$(MAKE) --no-print-directory top-gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(BUILD)/aurochs_dbf/6_final.gds $(HANDOFF)/aurochs_dbf.gds
-	cp $(BUILD)/aurochs_dbf/6_final.v $(HANDOFF)/aurochs_dbf.v
-	cp $(BUILD)/aurochs_dbf/6_final_slow.spef $(HANDOFF)/aurochs_dbf_slow.spef
-	cp $(BUILD)/aurochs_dbf/6_final_fast.spef $(HANDOFF)/aurochs_dbf_fast.spef
-	cp constraints/aurochs_dbf.common.sdc constraints/aurochs_dbf.func.sdc constraints/aurochs_dbf.shift.sdc $(HANDOFF)/
-	cp $(BUILD)/dbf_slice/6_final.gds $(HANDOFF)/dbf_slice.gds
-	cp $(BUILD)/dbf_slice/6_final.v $(HANDOFF)/dbf_slice.v
-	cp $(BUILD)/dbf_slice/dbf_slice.lef $(HANDOFF)/dbf_slice.lef
-	cp $(BUILD)/dbf_slice/dbf_slice_ss.lib $(BUILD)/dbf_slice/dbf_slice_tt.lib $(BUILD)/dbf_slice/dbf_slice_ff.lib $(HANDOFF)/
-	cp $(BUILD)/dbf_slice/6_final_slow.spef $(HANDOFF)/dbf_slice_slow.spef
-	cp $(BUILD)/dbf_slice/6_final_fast.spef $(HANDOFF)/dbf_slice_fast.spef
-	cp constraints/dbf_slice.common.sdc constraints/dbf_slice.func.sdc constraints/dbf_slice.shift.sdc $(HANDOFF)/
-	cp views/element_phy/element_phy.lef views/element_phy/element_phy_*.lib views/element_phy/element_phy_stub.v $(HANDOFF)/
-	ls $(HANDOFF)
+include scripts/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Checks
