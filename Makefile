@@ -178,7 +178,7 @@ PLACED_DEF ?= $(OUT)/3_3_place.def
 
 check-floorplan: $(if $(filter command line,$(origin PLACED_DEF)),,$(OUT)/3_3_place.odb) $(LEF_COPIES)
 	FLOW_DIR=$(abspath flow) LEVEL=$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(abspath $(PLACED_DEF)) \
-	  MACRO_LEF_DIR=$(abspath $(MACRO_LEF_DIR)) $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+	  MACRO_LEF_DIR=$(abspath $(MACRO_LEF_DIR)) $(LAYOUT) -exit -no_init scripts/check_floorplan.tcl
 
 equivalence: $(OUT)/3_2_stitch.odb
 	$(run_equivalence)
@@ -205,8 +205,12 @@ ci-model:
 	python3 model/gen_cases.py --out $(BUILD)/cases > /dev/null
 	diff -r -q tests/cases $(BUILD)/cases
 
+# The mutant runs are most of this step, and they spread over every core.
+BENCH_JOBS ?= $(shell nproc)
+
 ci-bench:
-	$(SIGNOFF) run signoff/aurochs_dbf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_bench
+	$(SIGNOFF) run signoff/aurochs_dbf.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) \
+	  --out $(BUILD)/signoff/ci_bench
 
 ci-slice-place:
 	$(MAKE) place LEVEL=dbf_slice
