@@ -36,7 +36,8 @@
       "+test=carriers128",
       "+test=wide",
       "+test=last_edge",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=early +case=rst_clk"
     ]
   },
   "spec": "doc/specification.rst",

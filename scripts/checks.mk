@@ -41,7 +41,7 @@ need = @for file in $(1); do test -f $$file || { echo "CHECK $(2) FAIL - - (miss
 
 CHECK_TARGETS := check-flat-timing check-slvt-share check-utilization-placed check-utilization-routed check-channels \
                  check-output-latency check-reset-sim check-reset-sim-gates check-scan-shift check-scan-shift-die \
-                 check-phy-ir
+                 check-phy-ir check-slice-invariants
 
 .PHONY: checks test-checks $(CHECK_TARGETS)
 
@@ -152,6 +152,39 @@ check-scan-shift-die: $(CELL_MODELS)/models.f
 	@$(CHECK)/sim_verdict.py scan_shift_die $(CHECKS_DIR)/scan_die/sim.log $$(cat $(CHECKS_DIR)/scan_die/sim.status)
 
 # ----------------------------------------------------------------------------
+# Slice invariants
+# ----------------------------------------------------------------------------
+
+# The checkers of tb/slice_invariants.sv are bound into the slice units, which
+# the sign-off testbench may not reach, so they run here on the RTL of the die.
+# A run is TEST or TEST:CASE.  The switch run needs a two-state start and is
+# left out.
+SLICE_INVARIANT_RTL  ?= $(RESET_RTL)
+SLICE_INVARIANT_TB   := tb/element_phy_pkg.sv tb/ahb_master.sv tb/carrier_feeder.sv tb/element_phy_model.sv \
+                        tb/slice_invariants.sv tb/tb_aurochs_dbf.sv
+SLICE_INVARIANT_RUNS ?= workload early:rst_clk rst_clk rst_hclk double underflow malformed carriers128 wide \
+                        last_edge ahb
+SLICE_INVARIANT_DIR  := $(CHECKS_DIR)/slice_invariants
+
+# The testbench opens tests/cases/CASE from its working folder, so every run
+# folder gets a link to the cases before the simulator starts.
+define slice_invariant_run
+$(call simulate,tb_aurochs_dbf,$(SLICE_INVARIANT_DIR)/$(firstword $(subst :, ,$(1))), \
+  $$(ln -s $(abspath tests) tests) +fill_weights +test=$(firstword $(subst :, ,$(1))) \
+  $(addprefix +case=,$(word 2,$(subst :, ,$(1)))) -f $(abspath $(SLICE_INVARIANT_DIR)/files.f))
+
+endef
+
+check-slice-invariants: $(CELL_MODELS)/models.f
+	$(call need,$(SLICE_INVARIANT_RTL) $(SLICE_INVARIANT_TB),slice_invariants)
+	@mkdir -p $(SLICE_INVARIANT_DIR)
+	@echo $(abspath $(SLICE_INVARIANT_RTL) $(SLICE_INVARIANT_TB)) -f $(abspath $<) | tr ' ' '\n' \
+	  > $(SLICE_INVARIANT_DIR)/files.f
+	$(foreach run,$(SLICE_INVARIANT_RUNS),$(call slice_invariant_run,$(run)))
+	@$(CHECK)/bench_runs.py --name slice_invariants --dir $(SLICE_INVARIANT_DIR) --checker 'u_(port_)?invariants' \
+	  $(foreach run,$(SLICE_INVARIANT_RUNS),$(firstword $(subst :, ,$(run))))
+
+# ----------------------------------------------------------------------------
 # All checks and their failure tests
 # ----------------------------------------------------------------------------
 
@@ -159,7 +192,8 @@ check-scan-shift-die: $(CELL_MODELS)/models.f
 checks:
 	@$(MAKE) --no-print-directory -k $(CHECK_TARGETS)
 
-CHECK_TESTS := $(foreach name,slvt_share utilization channels output_latency reset_sim scan_shift scan_shift_die phy_ir, \
+CHECK_TESTS := $(foreach name,slvt_share utilization channels output_latency reset_sim scan_shift scan_shift_die phy_ir \
+                 slice_invariants, \
                  tests/scripts/$(name)_fails.sh)
 
 test-checks:

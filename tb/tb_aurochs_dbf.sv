@@ -261,6 +261,7 @@ module tb_aurochs_dbf;
   // ==========================================================================
   int unsigned bench_errors = 0;
   string       test_name    = "workload";
+  string       case_name    = "";
 
   function automatic void fail(input string text);
     bench_errors++;
@@ -357,7 +358,7 @@ module tb_aurochs_dbf;
     string path;
     int    first;
 
-    case_dir = {"tests/cases/", test_name};
+    case_dir = {"tests/cases/", case_name};
     load_manifest();
 
     // Blocks and beats
@@ -431,7 +432,7 @@ module tb_aurochs_dbf;
         segment_frames[segment]++;
       end
     end
-    $display("CASE %s: %0d blocks, %0d beats, %0d expected frames", test_name, block_count, first, frame_count);
+    $display("CASE %s: %0d blocks, %0d beats, %0d expected frames", case_name, block_count, first, frame_count);
   endtask
 
   // ==========================================================================
@@ -936,7 +937,7 @@ module tb_aurochs_dbf;
   // ==========================================================================
   // Common procedure
   // ==========================================================================
-  task automatic power_up();
+  task automatic power_up(input bit early = 1'b0);
     logic [31:0] status;
     rst_n   = 1'b0;
     hresetn = 1'b0;
@@ -956,6 +957,18 @@ module tb_aurochs_dbf;
         element_phy_pkg::lock_level = 1'b1;
       end
     join_none
+
+    if (early) begin
+      first_traffic(coef_addr(0, 3, 1), 32'h5A3);
+      read_fast(ADDR_ID, dbf_pkg::ID_VALUE, "ID");
+      read_fast(ADDR_SCRATCH, 32'h0, "SCRATCH");
+      read_expect(ADDR_CTRL, 32'h0, "CTRL");
+      read_expect(ADDR_FLAGS, 32'h0, "FLAGS");
+      read_expect(ADDR_COUNTS, 32'h0, "COUNTS");
+      wait_edge(segment_e0[0] + 110);
+      expect_status(1'b0, 1'b0, 1'b0, 1'b1, 1'b0, "after the resync beat and PHY lock");
+      return;
+    end
 
     // Registers after reset
     // Probe with a COEF read of slice 0. It reaches the slice before the
@@ -1138,7 +1151,7 @@ module tb_aurochs_dbf;
     finish_case();
   endtask
 
-  task automatic case_rst_clk();
+  task automatic case_rst_clk(input bit early = 1'b0);
     longint unsigned reset_edge;
     logic [31:0]     data;
     bit              error;
@@ -1148,9 +1161,12 @@ module tb_aurochs_dbf;
 
     // B0 B1 before the reset, B2 cut by it
     kept = segment_frames[0] > 24 ? 24 : segment_frames[0];
-    fork
+    if (early) begin
+      feed_block(0, 0);
+      feed_block(1, 0);
+    end else begin
       run_slots(0, 2, 0);
-    join
+    end
     while (out_state != OUT_LIVE) begin
       @(posedge clk);
     end
@@ -1159,7 +1175,7 @@ module tb_aurochs_dbf;
       begin
         longint unsigned start;
         start = reset_edge - int'(block_sizes[2]) / 2;
-        if (start < slot_edge(2) + 16) begin
+        if (!early && start < slot_edge(2) + 16) begin
           start = slot_edge(2) + 16;
         end
         feed_block(2, start);
@@ -1195,7 +1211,9 @@ module tb_aurochs_dbf;
         wait (rst_n === 1'b1);
         rise_time       = $realtime;
         request         = new();
-        request.address = ADDR_STATUS;
+        request.address = early ? coef_addr(0, 3, 1) : ADDR_STATUS;
+        request.write   = early;
+        request.wdata   = 32'h3A5;
         request.size    = SIZE_WORD;
         request.trans   = TRANS_NONSEQ;
         fork
@@ -1212,27 +1230,36 @@ module tb_aurochs_dbf;
           end
         end
         if (request.aborted) begin
-          fail("STATUS read after the clk reset was cut short");
+          fail($sformatf("%s after the clk reset was cut short", early ? "COEF write" : "STATUS read"));
         end else if (taken == 1 && !request.error) begin
-          fail("STATUS read taken at the first hclk edge after rst_n rose answered OKAY");
+          fail($sformatf("%s taken at the first hclk edge after rst_n rose answered OKAY", early ? "COEF write" : "STATUS read"));
         end else if ((taken == 0 || taken >= 6) && request.error) begin
-          fail($sformatf("STATUS read taken %0.1f ns after rst_n rose answered ERROR", request.accepted - rise_time));
+          fail($sformatf("%s taken %0.1f ns after rst_n rose answered ERROR", early ? "COEF write" : "STATUS read",
+                         request.accepted - rise_time));
         end
-        $display("NOTE STATUS read after the clk reset taken at hclk edge %0d after rst_n rose, answered %s",
-                 taken, request.error ? "ERROR" : "OKAY");
+        $display("NOTE %s after the clk reset taken at hclk edge %0d after rst_n rose, answered %s",
+                 early ? "COEF write" : "STATUS read", taken, request.error ? "ERROR" : "OKAY");
       end
     join
 
     // Second segment
-    wait_clk_domain_ready(coef_addr(0, 3, 1));
-    expect_status(1'b0, 1'b0, 1'b0, 1'b1, 1'b0, "after the clk reset");
-    read_expect(ADDR_FLAGS, 32'h0, "FLAGS after the clk reset");
-    read_expect(ADDR_COUNTS, 32'h0, "COUNTS after the clk reset");
-    read_fast(ADDR_ID, dbf_pkg::ID_VALUE, "ID");
-    read_fast(ADDR_SCRATCH, 32'h2468_ACE0, "SCRATCH after the clk reset");
-    read_back_slot_map();
-    configure_and_switch();
-    run_slots(3, 2, 0);
+    if (early) begin
+      first_traffic(coef_addr(0, 3, 1), 32'h3A5);
+      configure_and_switch();
+      feed_block(3, 0);
+      feed_block(4, 0);
+      hclk_reset_access();
+    end else begin
+      wait_clk_domain_ready(coef_addr(0, 3, 1));
+      expect_status(1'b0, 1'b0, 1'b0, 1'b1, 1'b0, "after the clk reset");
+      read_expect(ADDR_FLAGS, 32'h0, "FLAGS after the clk reset");
+      read_expect(ADDR_COUNTS, 32'h0, "COUNTS after the clk reset");
+      read_fast(ADDR_ID, dbf_pkg::ID_VALUE, "ID");
+      read_fast(ADDR_SCRATCH, 32'h2468_ACE0, "SCRATCH after the clk reset");
+      read_back_slot_map();
+      configure_and_switch();
+      run_slots(3, 2, 0);
+    end
     expected_counters();
     finish_case();
     if (segment_compared[0] != kept) begin
@@ -1249,6 +1276,76 @@ module tb_aurochs_dbf;
         read_expect(address, config_words[index][31:0] & 32'hFFF, "SLOTMAP after the clk reset");
       end
     end
+  endtask
+
+  // Earliest traffic after a clk reset
+  // A COEF write of slice 0 is repeated until it is served, while the resync
+  // beat waits for cin_ready. The configuration file written next rewrites
+  // every coefficient, so the value never reaches the output.
+  task automatic first_traffic(input logic [15:0] address, input logic [31:0] value);
+    longint unsigned accept_edge;
+    logic [31:0]     rdata;
+    bit              error;
+    fork
+      begin
+        if (resync_open) begin
+          send_beat({1'b0, 1'b1, 62'h0}, accept_edge);
+          feeder.pause();
+          block_completed(-1, accept_edge);
+          $display("NOTE resync beat taken at edge E0+%0d", accept_edge - segment_e0[segment]);
+        end
+      end
+      begin
+        for (int attempt = 1; attempt <= 100; attempt++) begin
+          ahb_access(address, 1'b1, value, rdata, error);
+          if (!error) begin
+            $display("NOTE write of %h answered OKAY at edge E0+%0d, attempt %0d", address,
+                     access_end - segment_e0[segment], attempt);
+            break;
+          end
+          if (attempt == 100) begin
+            fail($sformatf("write of %h still answers ERROR 100 attempts after reset", address));
+          end
+        end
+        read_expect(address, value & 32'hFFF, "COEF written first after reset");
+      end
+    join
+  endtask
+
+  // hresetn during live output, then a COEF write of slice 0 presented in the
+  // first hclk cycle after the release. It lands in the shadow set, which
+  // no later switch-over uses.
+  task automatic hclk_reset_access();
+    ahb_master_pkg::ahb_request request;
+    realtime                    edge_time [3];
+    wait_pending_clear("after the switch");
+    @(negedge hclk);
+    hresetn <= 1'b0;
+    repeat (10) @(posedge hclk);
+    @(negedge hclk);
+    hresetn <= 1'b1;
+    request         = new();
+    request.address = coef_addr(0, 9, 2);
+    request.write   = 1'b1;
+    request.wdata   = 32'h6C9;
+    request.size    = SIZE_WORD;
+    request.trans   = TRANS_NONSEQ;
+    fork
+      master.run(request);
+      foreach (edge_time[n]) begin
+        @(posedge hclk);
+        edge_time[n] = $realtime;
+      end
+    join
+    if (request.aborted || request.error) begin
+      fail($sformatf("COEF write in the first cycle after hresetn answered %s", request.aborted ? "nothing" : "ERROR"));
+    end
+    if (request.accepted != edge_time[2]) begin
+      fail($sformatf("COEF write in the first cycle after hresetn taken at %t, edge H0+2 is at %t", request.accepted, edge_time[2]));
+    end
+    $display("NOTE COEF write in the first cycle after hresetn answered after %0d wait states", request.waits);
+    read_expect(coef_addr(0, 9, 2), 32'h6C9, "COEF after hresetn");
+    read_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after hresetn");
   endtask
 
   task automatic case_rst_hclk();
@@ -1476,16 +1573,19 @@ module tb_aurochs_dbf;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    case_name = test_name;
+    void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
     fill_weights = $test$plusargs("fill_weights");
     $display("TEST %s, clk period %0.3f ns", test_name, period_ns);
     load_case();
-    power_up();
+    power_up(test_name == "early");
     case (test_name)
       "workload":    case_workload();
       "switch":      case_switch();
       "double":      case_double();
       "rst_clk":     case_rst_clk();
+      "early":       case_rst_clk(1'b1);
       "rst_hclk":    case_rst_hclk();
       "underflow":   case_underflow();
       "malformed":   case_malformed();
