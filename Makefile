@@ -231,7 +231,10 @@ ci-floorplan:
 ci-floorplan-fails:
 	bash tests/scripts/check_floorplan_fails.sh
 
+# The failure test of the die's scan shift needs the stitched top, which the
+# top flow writes from the placed slice's views in about a minute.
 ci-check-tests:
+	$(MAKE) top-stitch
 	$(MAKE) test-checks
 
 # ----------------------------------------------------------------------------

@@ -179,8 +179,9 @@ $(TOP_IMAGE): $(TOP_LAYOUT)/3_3_place.odb flow/top_image.tcl
 	IMAGE_FILE=$(abspath $@) $(OPENROAD) -exit -no_init -no_splash flow/top_image.tcl \
 	  > $(TOP_LAYOUT)/image.log 2>&1 || { tail -20 $(TOP_LAYOUT)/image.log; exit 1; }
 
-.PHONY: slice-views top-floorplan top-place top-image top-early
+.PHONY: slice-views top-floorplan top-stitch top-place top-image top-early
 top-floorplan: $(TOP_LAYOUT)/2_3_pdn.odb
+top-stitch:    $(TOP_LAYOUT)/3_2_stitch.odb
 top-place: $(TOP_LAYOUT)/3_3_place.odb
 top-image: $(TOP_IMAGE)
 
