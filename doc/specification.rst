@@ -622,7 +622,7 @@ It holds 5,276.5 um² of cells, about 60 um² of taps and 6,260 um² of SRAMs,
 11,597 um² in all, which is 51.8% of the 149.58 um core. At the specified 53%
 the core would be sqrt(11,597 / 0.53) = 147.9 um, or 148.23 um on the 0.27 um
 rows, and the outline 150.39 um. The layouts of both levels use that
-outline (runs/outline_freeze.rst). The following table gives it beside the
+outline (run record "Both Levels on the Outline of RTL Freeze"). The following table gives it beside the
 first layouts' outline.
 
 =================  =======================  =======================

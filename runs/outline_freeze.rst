@@ -76,7 +76,7 @@ timing had read old files; the target now depends on all of them.
 The following table compares the final flow figures of the 151.74 um layouts
 (slice route 2 and top route 5) with those of this outline. Slack is at SS for
 setup and at FF for hold, as the flow reports it. Die area is the slice square
-and the top's bounding box.
+and the top's bounding box. Flat hold is one figure for both levels together.
 
 =================  ===============  ===============  ===============  ===============
 Figure             Slice, 151.74    Slice, 150.39    Top, 151.74      Top, 150.39
@@ -90,7 +90,7 @@ router markers     0                0                0                0
 utilization        51.8%            52.8%            n.a.             n.a.
 cell area          5,276.5 um²      5,289.8 um²      1,573.1 um²      1,596.1 um²
 die area           23,025 um²       22,617 um²       149,259 um²      146,715 um²
-flat hold at FF    +2.5 ps (both levels)             +9.6 ps (both levels)
+flat hold at FF    +2.5 ps          +9.6 ps          +2.5 ps          +9.6 ps
 =================  ===============  ===============  ===============  ===============
 
 The sign-off figures of these layouts are in the record of the closing

@@ -1,0 +1,47 @@
+.. ============================================================================
+.. ci.rst : time of the CI steps before and after
+.. ============================================================================
+
+CI Run Time
+===========
+
+CI (``bash .ci/run``) was aimed at 20 minutes and had taken about 25. Each
+step now prints its time. Three steps held most of the time that could be
+saved:
+
+* The floorplan and scan check of the placed slice took 2 minutes 33 s in
+  the program that drew the layout pictures, and its failure test runs it
+  once more. The same script takes 5 s in the layout program, with the same
+  nine verdicts, so both steps now use it.
+* The bench step's mutant runs used sign-off's default core count. They now
+  use every core (``BENCH_JOBS``, ``nproc`` by default).
+* The check tests failed on a clean clone once the die's scan shift got a
+  failure test, because CI did not build the stitched top. The step now runs
+  the top flow through its stitch on the placed slice's views first.
+
+The following table gives the steps of a clean clone, before from earlier
+runs of the same steps and after from the run of commit eca6cf5 on this
+machine, while the closing sign-off run used eight cores beside it.
+
+======================  ==============  ==============
+Step                    Before          After
+======================  ==============  ==============
+ci-model                n.a.            6 s
+ci-bench                476 s           435 s
+ci-slice-place          n.a.            31 s
+ci-equivalence          n.a.            20 s
+ci-early-slice          n.a.            137 s
+ci-early-top            n.a.            91 s
+ci-floorplan            153 s           9 s
+ci-floorplan-fails      n.a.            8 s
+ci-check-tests          n.a.            61 s, failed (113 s)
+whole run               about 25 min    13 min 18 s (14 min 10 s)
+======================  ==============  ==============
+
+Figures marked n.a. were not timed before the steps printed their time. The
+floorplan check's 153 s were timed by hand on the placed slice of the new
+outline, and the failure test runs the same check once more. The bench
+step's 476 s are the time of the same sign-off checks in an earlier run at
+the default core count. In the run of eca6cf5 the check tests failed on
+the missing stitched top; with the fix of the next commit the step took
+113 s on the same build folder, which gives the total in parentheses.
