@@ -1,117 +1,458 @@
 .. ============================================================================
-.. integration.rst : notes for chip integration of Aurochs-DBF
+.. integration.rst : datasheet for chip integration of Aurochs-DBF
 .. ============================================================================
 
-==============================
-Aurochs-DBF Integration Notes
-==============================
+==================================
+Aurochs-DBF Integration Datasheet
+==================================
 
-1 Block
-=======
+1 Die
+=====
 
-Aurochs-DBF is handed over as one hard block, ``aurochs_dbf``, with four
-instances of the hardened partition ``dbf_slice`` inside it. Its outline is an
-L: a rectangle of 475.74 x 313.74 um from which the northeast corner of
-151.74 x 126.09 um is cut away for the feeder-link and housekeeping block.
-The outline is a six-point polygon in the DEF. The
-following table gives its corners, counter-clockwise from the origin, in um.
+Aurochs-DBF is the transmit beamformer die of the payload processor. One die
+forms the signals of 32 array elements, so four dies serve the payload's
+128-element array. Each die takes the carrier stream from the feeder-side link
+and an AHB-Lite configuration bus, and drives its elements through the
+element-side PHY that sits inside it.
+
+The die is handed over as one hard block, ``aurochs_dbf``. It holds four
+copies of the hardened partition ``dbf_slice`` (``u_slice0`` to ``u_slice3``,
+eight elements each) and the PHY black box ``element_phy`` (``u_phy``). The
+design values below follow the outline derived at RTL freeze (Aurochs-DBF
+Design Specification, section 10.2). Measured figures come from the
+closing sign-off run of commit eca6cf5 and from the layouts of the run record
+"Both Levels on the Outline of RTL Freeze", which that run rebuilt.
+
+1.1 Outline
+-----------
+
+The outline is an L: a bounding box of 471.69 x 311.04 um from which a notch
+of 150.39 x 124.47 um is cut at the northeast corner for the feeder-link and
+housekeeping block. The slice is a square of 150.39 um and the channels
+between slices are 10.26 um. The notch height is 40% of the die height
+(124.42 um) rounded up to the 0.27 um rows. The L covers 127,995 um². The
+following table gives the vertices, counter-clockwise from the origin, in um.
 
 =====  ========  ========
 Point  x         y
 =====  ========  ========
 1      0.00      0.00
-2      475.74    0.00
-3      475.74    187.65
-4      324.00    187.65
-5      324.00    313.74
-6      0.00      313.74
+2      471.69    0.00
+3      471.69    186.57
+4      321.30    186.57
+5      321.30    311.04
+6      0.00      311.04
 =====  ========  ========
 
-Signals route on M1 to M7. M8 and M9 carry the power mesh only. Sizes follow
-the slice at ``TAPS`` = 3 (doc/specification.rst, section 10.1) and are set
-again at RTL freeze.
+Signals route on M1 to M7 at the top and M1 to M6 inside a slice. M8 and M9
+carry only the power mesh.
 
-2 Pins and Budgets
-==================
+1.2 Blocks
+----------
 
-The pins sit where their neighbours are. The carrier stream (``cin_``) is on
-the notch's south face and AHB-Lite (``ahb_``) on the notch's west face, both
-facing the feeder-link block. ``clk``, ``hclk``, ``rst_n`` and ``hresetn``
-enter at the notch's inner corner. The scan ports of the top's chains and of
-``u_slice1`` and ``u_slice2`` share the notch's south face, and those of
-``u_slice0`` and ``u_slice3`` leave on the west edge at the channel between
-the two slices. The PHY's lanes leave through the PHY's own bumps and are not
-pins of this block.
+The slices sit in a grid of three columns and two rows at a pitch of
+160.65 um. The following table gives the lower-left corner of each block's
+footprint in um.
 
-The following table gives the budgets that the block's constraints assume
-outside it. Delays count from the mean clock arrival at the block's port
-registers.
+===================  ========  ========  ===========  ==================================
+Block                x         y         Orientation  Size (um)
+===================  ========  ========  ===========  ==================================
+``u_slice0``         0.00      0.00      MX           150.39 x 150.39
+``u_slice1``         321.30    0.00      R180         150.39 x 150.39
+``u_slice2``         160.65    160.65    R0           150.39 x 150.39
+``u_slice3``         0.00      160.65    R0           150.39 x 150.39
+``u_phy``            175.845   0.00      R0           120.00 x 48.00, 10 um halo
+corner-turn banks    155.52    66.10     MY and R0    eight of 16.72 x 42.0 in one row
+===================  ========  ========  ===========  ==================================
 
-=================  =======  ==============  ================  =========
-Interface          Clock    Input delay     Output delay      Load
-=================  =======  ==============  ================  =========
-carrier stream     clk      0 to 400 ps     0 to 400 ps       5 fF
-AHB-Lite           hclk     0 to 1600 ps    0 to 1600 ps      10 fF
-scan               clk      0 to 400 ps     0 to 400 ps       5 fF
-=================  =======  ==============  ================  =========
+The PHY abuts the south edge in the centre column. The top's output
+registers lie in a row just north of its halo. The strip between ``u_slice1``
+and the notch (36.18 um high) holds the carrier input, the two slot maps, the
+AHB-Lite slave and the crossing.
 
-Every input is assumed to be driven by ``BUFx2_ASAP7_75t_R``. ``scan_in[10]``
-and ``scan_out[10]`` belong to ``hclk``, every other chain to ``clk``.
 
-3 Clocks and Resets
-===================
+2 Pins
+======
 
-``clk`` runs at 1.0 GHz and ``hclk`` at 250 MHz, asynchronous to each other.
-In shift mode both run at 100 MHz with ``scan_en`` high. Each reset is
-asserted asynchronously from outside and synchronized inside its own domain.
-A reset must be held for at least four cycles of the slower clock of the pair
-(16 ns), so that the crossing logic of both sides sees it. After ``rst_n`` the
-input discards beats up to and including the first one with ``cin_last``, so a
-feeder that restarts with the die sends one beat with ``cin_last`` set first.
-The output is muted until the first switch-over, and software loads the
-complete shadow set (every slot-map record, weight and coefficient) before it.
+The die has 189 signal pins, and VDD and VSS reach it through the bumps
+(section 3). The signal pins sit on three faces at a pitch of 1.104 um,
+centred on routing tracks, as given in the following table. Pins on the
+notch faces start 2 um from the notch's inner corner and stand 0.144 um back
+from the notch.
 
-4 Power
+=========================================  =====  ====  ==============================================================
+Face                                       Layer  Pins  Pins in order
+=========================================  =====  ====  ==============================================================
+notch south face (y = 186.57), W to E      M5     82    ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``
+                                                        of chains 2 to 5 and 8 to 10, ``cin_*`` in name order
+notch west face (x = 321.30), S to N       M4     99    ``hclk``, ``hresetn``, ``ahb_*`` in name order
+west edge (x = 0), S to N                  M4     8     ``scan_in`` and ``scan_out`` of chains 0, 1, 6 and 7, centred
+                                                        in the channel between ``u_slice0`` and ``u_slice3``
+=========================================  =====  ====  ==============================================================
+
+The PHY's lanes leave through the PHY's own bumps and are not pins of the
+die. The die's constraints assume the budgets outside it that are given in
+the following table. Delays count from the mean clock arrival at the die's
+port registers, and every input is driven by ``BUFx2_ASAP7_75t_R``.
+
+==================  =======  =====================  ====================  =====
+Interface           Clock    Input delay            Output delay          Load
+==================  =======  =====================  ====================  =====
+carrier stream      clk      0 to 400 ps            0 to 400 ps           5 fF
+AHB-Lite            hclk     0 to 1600 ps           0 to 1600 ps          10 fF
+scan chains 0 to 9  clk      0 to 400 ps            0 to 400 ps           5 fF
+scan chain 10       hclk     0 to 400 ps            0 to 400 ps           5 fF
+resets              none     at most 1000 ps
+``scan_en``         none     constant in a mode
+==================  =======  =====================  ====================  =====
+
+
+3 Power
 =======
 
-The block draws its supplies from a bump array over its M8 and M9 mesh on a
-40 um grid, a row of each rail over the input strip under the notch, and a
-bump over every supply pin of the PHY (20 um apart for each rail), where M8
-and M9 belong to the PHY's rails and via arrays reach its M7 pins.
-The bump sites are written by the grid stage into
-``build/aurochs_dbf/layout/power_sources.toml``. The static drop is budgeted
-as 1.0% inside a slice and 2.0% in the top grid, 3% per rail in all, and 1.5%
-at the PHY's pins.
+The die draws both rails from bumps on an M8 and M9 mesh. M8 carries power
+only, in 0.96 um straps at a 4 um pitch. M9 straps are 1.60 um wide at a
+20 um pitch, lined up over the PHY's supply pins. Via stacks reach the
+slices' M6 supply pins and the PHY's M7 pins. The bumps are 16 um pads,
+placed as follows.
 
-5 PHY
-=====
+* Over the PHY, one bump of each rail over every supply pin of its own rail,
+  six for each rail at a 20 um pitch, VDD at 31 um and VSS at 17 um above
+  the die edge. M8 and M9 over the PHY belong to its rails.
+* Over the input strip under the notch, one row of each rail with a bump on
+  every M9 strap, VDD above the strip's middle and VSS below it.
+* Elsewhere, a 40 um lattice for each rail, the VSS lattice offset from the
+  VDD one.
 
-The PHY (``element_phy``, instance ``u_phy``) is a black box of 120 x 48 um on
-the south edge, with a 10 um halo and M1 to M7 blocked over it. Its views are
-written by the project from the data-sheet figures (doc/phy_views.rst). Its
-``clk`` pin is fed ahead of the clock tree, so that it leads the registers
-that drive ``tx_data`` and ``tx_ctrl`` by more than the PHY's 60 ps of
-internal insertion at every corner (runs/top_route.rst).
+The die has 76 VDD and 77 VSS
+bumps. The grid stage writes the bump sites, and sign-off reads the same
+list (``signoff/aurochs_dbf.sources.toml``). The static drop of 3% per rail
+at the 0.63 V of the slow corner is shared between the levels, because their
+drops add (design specification, section 11). The following table gives the
+shares and the measured drop.
 
-6 Hand-Off Views
+===================  =====  ========  ==================================================
+Part                 Share  Drop      Measured
+===================  =====  ========  ==================================================
+inside a slice       1.0%   6.3 mV    0.72% VDD, 0.59% VSS
+top grid             2.0%   12.6 mV   1.29% VDD, 1.57% VSS
+total per rail       3.0%   18.9 mV
+at the PHY's pins    1.5%   9.45 mV   0.76%
+===================  =====  ========  ==================================================
+
+The PHY draws 35 mW / 0.63 V = 56 mA from each rail over 5,760 um², about
+four times the density of the rest of the die, so it has a supply of its
+own. Each of its bump sites carries about 9.3 mA through a path of at most
+1.0 ohm, with at least 44 cuts on V8 and on V7. The analysis assumes the
+macro power in the following table.
+
+=================  =======  ============================
+Macro              Count    Power assumed
+=================  =======  ============================
+SRAM macro         42       1.5 mW each, 63 mW in all
+element PHY        1        35 mW
+=================  =======  ============================
+
+
+4 Clocks and Resets
+===================
+
+The clocks are given in the following table. ``clk`` and ``hclk`` are
+asynchronous to each other, and every crossing between them is bounded to
+one ``clk`` period of data path delay.
+
+========  ========  ========  =================================  =================================
+Clock     func      shift     Uncertainty in func (setup, hold)  Clocks
+========  ========  ========  =================================  =================================
+``clk``   1.0 GHz   100 MHz   30 ps, 8 ps                        both levels' datapath, the PHY
+``hclk``  250 MHz   100 MHz   120 ps, 8 ps                       AHB-Lite slave, its crossing side
+========  ========  ========  =================================  =================================
+
+The top's ``clk`` tree (``BUFx12f_ASAP7_75t_L``, 25 ps skew bound) ends at
+the top's registers and the ``clk`` pins of the four slices, and each top
+SRAM gets a clock buffer of its own from it. Each slice's own tree lies
+inside its timing views. ``clk`` reaches the slice pins at
+184 to 202 ps late at SS and 103 to 119 ps early at FF, as the
+top's clock-tree stage reported them for the layout of run top freeze 3
+(run record "Both Levels on the Outline of RTL Freeze").
+
+The PHY's ``clk`` pin is fed from the ``clk`` port by a chain of four
+buffers of its own, ahead of the tree's root and kept out of repair, so that
+it leads the registers that drive ``tx_data`` and ``tx_ctrl``. The PHY adds
+60 ps of insertion at every corner while the tree shrinks at FF, so the lead
+must be at least 60 ps at FF (design specification, section 12.2). It is
+168.8 ps at SS and 113.9 ps at FF in flat timing of the layouts of
+the run record "Both Levels on the Outline of RTL Freeze".
+
+Each reset is active low, asserted asynchronously and sampled as data by a
+two-flop synchronizer in its own domain, so its clock must run while it is
+held. The other domain samples the synchronized reset through a synchronizer
+of its own. Both clocks must therefore run, and each reset must be held for
+at least four ``hclk`` cycles (16 ns). The resets may be released in either
+order. The following table gives what each reset alone does.
+
+===========  ===============================================================================
+Reset        Effect
+===========  ===============================================================================
+``rst_n``    Clears the datapath, the broadcast counter, the corner-turn pointers, PENDING,
+             FLAGS and COUNTS, sets every set select at both levels to set 0 and mutes the
+             output. ``cin_ready`` is low during the reset, and the input then discards beats
+             up to and including the first with ``cin_last``. SRAM contents are kept.
+             ``clk`` domain addresses answer ERROR until the ``hclk`` side sees the release,
+             and are served from the sixth rising ``hclk`` edge after ``rst_n`` rises.
+``hresetn``  Returns SCRATCH to 0 and abandons the access in flight without a response.
+             ``ahb_hreadyout`` is low during the reset. The ``clk`` domain keeps streaming
+             with its current sets, and PENDING, FLAGS and COUNTS keep their values.
+===========  ===============================================================================
+
+A domain leaves reset after the second rising edge of its clock at which its
+reset is sampled high. After ``rst_n`` the feeder sends one beat with
+``cin_last`` first, and software loads the complete shadow set before the
+first switch-over (section 7). The interface specification, section 8, gives
+the outcome of each reset at the ports.
+
+
+5 Element PHY Interface
+=======================
+
+The PHY sends 16 lanes at 8.25 Gb/s with 64b/66b coding. Its views are
+written by the project from the data-sheet figures in the following table
+(Element PHY Views, section 2).
+
+=================================  =========================================================
+Figure                             Value
+=================================  =========================================================
+outline                            120 x 48 um, on the south edge, 10 um halo
+blockage                           M1 to M7 over the whole outline
+signal pins                        144 data and lane-control pins, ``clk`` and ``lock``, M5,
+                                   north face
+supply pins                        six stripes of each rail on M7, 20 um apart
+capture                            rising ``clk``, 90 ps setup, 30 ps hold at an internal flop
+clock insertion                    60 ps at every corner
+power                              35 mW
+``lock``                           asynchronous output, synchronized into STATUS.LOCK
+corners                            ss 0.63 V 100 C, tt 0.7 V 25 C, ff 0.77 V 0 C
+=================================  =========================================================
+
+The pin capacitance (1 fF for data, 2 fF for ``clk``) and the 320 ps maximum
+transition are assumptions of the views, not data-sheet figures.
+
+5.1 Output Word
+---------------
+
+Slice ``i`` fills ``tx_data[32i+31:32i]`` with {Q[15:0], I[15:0]}. Lane ``l``
+carries ``tx_data[8l+7:8l]`` and ``tx_ctrl[l]``, so lanes ``4i`` to ``4i+3``
+carry I[7:0], I[15:8], Q[7:0] and Q[15:8] of slice ``i``. An output frame is
+512 words. In word ``t`` of a frame, slice ``i`` sends element
+``8i + 2 (t div 128) + (t mod 2)`` at time sample ``(t mod 128) div 2``, so
+each element receives its 64 samples of a frame in one burst of 128 words,
+alternating with its pair partner. The element side buffers one frame to
+space them evenly.
+
+The link payload is exactly 128 bits a cycle, so ``tx_ctrl`` is never set
+while samples flow. The following table gives ``tx_ctrl`` and ``tx_data``.
+
+=========================================  =============  ====================
+Condition                                  ``tx_ctrl``    ``tx_data``
+=========================================  =============  ====================
+live                                       16'h0000       samples
+muted, first word of an output frame       16'hFFFF       {16{8'h78}}
+muted, every other word                    16'h0000       0
+=========================================  =============  ====================
+
+5.2 Latency and Timing
+----------------------
+
+Every slice output passes the slice's output register and the top's stages 1
+and 2, and the PHY captures at the next edge, so the path from every slice to
+the PHY is three cycles (limit 4). The first word of frame 0 of a block that
+is broadcast from the boundary after edge ``B`` is captured at edge
+``B + 674`` (``BOUNDARY_TO_PHY_CYCLES``). The following table gives the PHY
+interface timing from flat timing of both levels (``make check-flat-timing``)
+on the layouts of the run record "Both Levels on the Outline of RTL Freeze".
+
+===========================================  ==============  ==============================================
+Figure                                       Limit           Measured
+===========================================  ==============  ==============================================
+stages from each slice output to the PHY     at most 4       3, all four slices
+setup at the PHY pins, SS                    0 ps or more    +396.3 ps
+hold at the PHY pins, FF                     0 ps or more    +69.1 ps
+PHY clock lead, FF                           at least 60 ps  113.9 ps
+===========================================  ==============  ==============================================
+
+
+6 Modes and Test
 ================
 
-``make handoff`` builds every level from the checkout and collects its views in
-``build/handoff/``. The following table lists them.
+The die has two modes. In ``func`` ``scan_en`` is low and the clocks run at
+their functional rates. In ``shift`` ``scan_en`` is high, both clocks run at
+100 MHz and ``scan_en`` holds every clock gate open. The scan flops have no
+asynchronous reset, and no chain mixes clock domains. The chains are stitched
+by location after the first global placement and are non-inverting. The
+following table gives them.
 
-======================================  ==============================================
-File                                    Content
-======================================  ==============================================
-``aurochs_dbf.gds``                     top level with four slice instances
-``aurochs_dbf.v``                       final netlist of the top level
-``aurochs_dbf_{slow,fast}.spef``        extracted parasitics of the top level
-``aurochs_dbf.{func,shift}.sdc``        constraints by mode
-``dbf_slice.gds``, ``dbf_slice.lef``    the partition's layout and abstract
-``dbf_slice_{ss,tt,ff}.lib``            the partition's timing views, one corner each
-``dbf_slice.v``                         final netlist of the partition
-``dbf_slice_{slow,fast}.spef``          extracted parasitics of the partition
-``element_phy.*``                       the PHY's LEF, Liberty and port stub
-======================================  ==============================================
+=======  ============================  =======  ================================================================
+Chain    Flops                         Clock    Length
+=======  ============================  =======  ================================================================
+0, 1     ``u_slice0`` chains 0 and 1   clk      3,886 and 3,885
+2, 3     ``u_slice1`` chains 0 and 1   clk      as chains 0 and 1
+4, 5     ``u_slice2`` chains 0 and 1   clk      as chains 0 and 1
+6, 7     ``u_slice3`` chains 0 and 1   clk      as chains 0 and 1
+8, 9     top level, ``clk`` domain     clk      1,201 each
+10       top level, ``hclk`` domain    hclk     193
+=======  ============================  =======  ================================================================
 
-The design is not signed off yet. ``signoff/pending`` lists what stays open,
-and the README gives the measured figures.
+Chains 0 to 7 run from the die ports straight into the slices, with no top
+flop on them. The lengths are read from the chain lists that the stitch
+writes (``3_2_scan_chains.txt`` of each level).
+
+The constraints assume that ``scan_en`` changes only between shift and
+capture, at the 100 MHz shift rate. Sign-off holds it constant by case
+analysis in both modes (0 in ``func``, 1 in ``shift``), so its own transition
+is not timed there. The layout flow times it as a ``clk`` input with the
+400 ps port budget, keeps the hold check of every shift path and drops its
+setup check.
+
+
+7 Switch-Over Sequence
+======================
+
+Weights, coefficients and slot maps each exist as an active and a shadow set.
+A switch-over makes the shadow sets active on the same output frame at all 32
+elements. Software runs it as follows.
+
+1. Read STATUS and wait until PENDING is 0. While it is set, window writes
+   and a second request answer ERROR.
+2. Write the complete shadow set: every ``SLOTMAP`` record (0x0200 to
+   0x03FC), every ``WEIGHT`` of each slice (0x2000 (i+1) to + 0x0FFC) and every
+   coefficient, per slice (``COEF``) or to all four at once (``COEF_ALL``,
+   0xB000 to 0xB7FC). After any ``rst_n`` set 1 is the shadow, and it must be
+   loaded complete again.
+3. Write CTRL.SWITCH = 1. PENDING is set and the carrier input flips its set
+   at the next block start.
+4. Keep the carrier stream running. PENDING clears when the new set reaches
+   the output of all four slices. STATUS.SET shows the input's set, and
+   STATUS.LIVE rises when the first switched frame after a reset reaches the
+   output.
+
+If the feeder starts no block, PENDING stays set. A window read is exact only
+when PENDING is 0. The register map and the window layouts are given in the
+interface specification, section 7.
+
+
+8 Estimates and Deviations
+==========================
+
+The following figures and views are not final.
+
+* SRAM timing. The fakeram macros have typical views only, so they carry a
+  10% derate at every corner at both levels and in the flat timing. Every
+  slack on a path through an SRAM is an estimate.
+* PHY views. The abstract, timing and power views come from the data-sheet
+  figures and hold no function. Timing, power and drop figures that rest on
+  them are estimates until the PHY's own views replace them.
+* Register-file abstract. The kit's ``fakeregfile_128x64`` LEF puts its
+  0.096 um M4 supply bars 24 nm from its signal pins, closer than the 0.072 um
+  wide-metal spacing. The flow and sign-off read a copy whose bars start
+  0.144 um from the pin edge (``flow/trim_supply_bars.py``, ``make
+  macro-views``), which leaves the via overhang and the wide-metal spacing
+  rounded up to the M4 pitch, and every bar is still crossed by an M5 strap
+  (run record "Slice Second Pass and Whole Sign-Off"). The slices were routed
+  against that copy, so a real register file with bars closer to its pins
+  needs the routing at its pins checked again.
+* Empty cells. The SRAM macros and the PHY have no layout, so their cells
+  are empty in both GDS files, and LVS on ASAP7 traces metal and pins only.
+* DRC windows. Sign-off runs the DRC deck on a fifth of the 10 um windows, as
+  the sign-off tool chooses for dies of this size: 308 of 1,536 at the top
+  and 52 of 256 in the slice in the closing run (run record "Closing Sign-Off
+  Run"). The windows drawn were not checked to include the slot-map and PHY
+  areas.
+* Power. Sign-off estimates power from the activity of the testbench's
+  workload run, with the macro figures of section 3:
+  52.7 mW a slice and 293.4 mW for the die with the four slices and the
+  PHY at TT (run record "Closing Sign-Off Run").
+* Parasitics. ASAP7 has one set of extraction rules, so the SS, TT and FF
+  parasitics come from one extraction and the corners differ by their Liberty
+  alone.
+* Notch. The notch is 124.47 um high, 0.05 um more than the design
+  specification's 124.42 um, because the rows are 0.27 um.
+
+
+9 Hand-Off Views
+================
+
+``make handoff`` confirms that both layouts are up to date after ``make
+signoff`` and collects their views in ``build/handoff``. It stops, naming the
+file, when a view is missing or empty. The following table lists the files.
+
+=================================  ===================================================================
+File                               Content
+=================================  ===================================================================
+``aurochs_dbf.gds``                die layout with the four slice layouts merged in, as sign-off reads it
+``aurochs_dbf.v``                  die gate netlist, slices and PHY as instances
+``aurochs_dbf_{ss,tt,ff}.spef``    die parasitics, one extraction
+``aurochs_dbf.{func,shift}.sdc``   die constraints by mode
+``aurochs_dbf.common.sdc``         die constraints shared by both modes
+``dbf_slice.gds``                  slice layout
+``dbf_slice.v``                    slice gate netlist
+``dbf_slice_{ss,tt,ff}.spef``      slice parasitics, one extraction
+``dbf_slice.{func,shift}.sdc``     slice constraints by mode
+``dbf_slice.common.sdc``           slice constraints shared by both modes
+``dbf_slice.lef``                  slice abstract
+``dbf_slice_{ss,tt,ff}.lib``       slice timing views, func mode, one corner a session
+``dbf_slice_port_budget.txt``      share of the cycle at every slice port
+``element_phy.lef``                PHY abstract
+``element_phy_{ss,tt,ff}.lib``     PHY timing views
+``element_phy_stub.v``             PHY port stub
+``flat_timing_ss.rpt``             both levels flat with the PHY, setup at SS
+``flat_timing_ff.rpt``             both levels flat with the PHY, hold at FF
+``README.txt``                     the notes of this section for the integrator
+``MANIFEST``                       size and sha256 of every file, and the commit
+=================================  ===================================================================
+
+The collection makes the following checks on the way.
+
+* The slow and fast SPEF of each level must be identical, so the three
+  corner files of a level are one extraction.
+* The flat timing reports must be newer than every netlist and SPEF of both
+  levels. They come from ``make check-flat-timing``, which ``make signoff``
+  runs, in func mode.
+* Every ``source`` in the SDC files must name a file of the folder or of
+  the machine. The common SDC files source the clock-arrival procedures of
+  the sign-off installation by their installed path, and these are not part
+  of the hand-off. They set each port delay from the mean clock arrival at
+  the level's registers once the clock tree is built.
+* The PHY views are written again from the data-sheet table of the PHY
+  views document and must match the views that both layouts used.
+* The port budgets are read from the slice's constraints (1000 ps period,
+  750 ps port delay) and the shares of the design specification, section
+  12.1 (250 ps inside the slice, 600 ps at the top, 150 ps kept between the
+  levels), which must add up. Every signal pin of the slice abstract gets a
+  row, except ``clk`` and ``scan_en``.
+
+``make handoff-collect BUILD=FOLDER`` runs the collection alone on the build
+in ``FOLDER``, and ``HANDOFF=FOLDER`` moves the output.
+
+
+10 Runs
+=======
+
+One clean ``make signoff`` built both levels of this outline from their
+sources, signed each off whole and ran the project's checks (run record
+"Closing Sign-Off Run"). It gave SIGNOFF OPEN at both levels: the slice
+passes every check but its mutant bar (25 of 30 against 26, after three
+attempts at better tests), and the top every check but the one that needs a
+passing slice. Every project check passed, among them flat timing of both
+levels (setup +31.4 ps at SS, hold +9.6 ps at FF) and the scan shift through
+all eleven chains of the die.
+
+On the previous outline (151.74 um slice), whole sign-off runs of both levels,
+the project's checks and a hand-off build from the frozen RTL were run (run
+record "Whole Sign-Off Runs of Both Levels"). The slice passed every check but
+its mutant bar (25 of 30 against 26), and the top every check but the one
+that needs a passing slice. Both items stay open in ``signoff/pending``.
+
+The following were not run on either outline: flat timing in shift mode,
+timing of the ``scan_en`` transition, gate simulation with delays (sign-off's
+and the project's gate simulations run without them), DRC over the whole
+die, and any analysis with the PHY's or the SRAMs' own views.
