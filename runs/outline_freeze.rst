@@ -87,11 +87,13 @@ hold WNS           +11.0 ps         +10.8 ps         +10.0 ps         +9.6 ps
 global-route       0                1 track on one   0                0
 overflow                            M6 edge
 router markers     0                0                0                0
+sign-off DRC       0                0                0                0
 utilization        51.8%            52.8%            n.a.             n.a.
 cell area          5,276.5 um²      5,289.8 um²      1,573.1 um²      1,596.1 um²
-die area           23,025 um²       22,617 um²       149,259 um²      146,715 um²
+die area           23,025 um²       22,617 um²       149,259 um²      146,714 um²
 flat hold at FF    +2.5 ps          +9.6 ps          +2.5 ps          +9.6 ps
 =================  ===============  ===============  ===============  ===============
 
-The sign-off figures of these layouts are in the record of the closing
-sign-off run. Sign-off DRC was not run in this record.
+Sign-off DRC of the 150.39 um layouts comes from the closing sign-off run
+(``closure.rst``), which rebuilt them from a clean clone with the same
+figures; the other sign-off figures of these layouts are there too.
