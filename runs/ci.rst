@@ -20,28 +20,29 @@ saved:
   the top flow through its stitch on the placed slice's views first.
 
 The following table gives the steps of a clean clone, before from earlier
-runs of the same steps and after from the run of commit eca6cf5 on this
-machine, while the closing sign-off run used eight cores beside it.
+runs of the same steps and after from the run of the release commit 6038966
+on this machine, with an empty ``HOME``, while a whole ``make signoff`` used
+eight cores beside it. All nine steps passed.
 
 ======================  ==============  ==============
 Step                    Before          After
 ======================  ==============  ==============
 ci-model                n.a.            6 s
-ci-bench                476 s           435 s
-ci-slice-place          n.a.            31 s
-ci-equivalence          n.a.            20 s
-ci-early-slice          n.a.            137 s
-ci-early-top            n.a.            91 s
-ci-floorplan            153 s           9 s
-ci-floorplan-fails      n.a.            8 s
-ci-check-tests          n.a.            61 s, failed (113 s)
-whole run               about 25 min    13 min 18 s (14 min 10 s)
+ci-bench                476 s           410 s
+ci-slice-place          n.a.            34 s
+ci-equivalence          n.a.            17 s
+ci-early-slice          n.a.            146 s
+ci-early-top            n.a.            87 s
+ci-floorplan            153 s           7 s
+ci-floorplan-fails      n.a.            6 s
+ci-check-tests          n.a.            129 s
+whole run               about 25 min    14 min 1 s
 ======================  ==============  ==============
 
 Figures marked n.a. were not timed before the steps printed their time. The
 floorplan check's 153 s were timed by hand on the placed slice of the new
 outline, and the failure test runs the same check once more. The bench
 step's 476 s are the time of the same sign-off checks in an earlier run at
-the default core count. In the run of eca6cf5 the check tests failed on
-the missing stitched top; with the fix of the next commit the step took
-113 s on the same build folder, which gives the total in parentheses.
+the default core count. A CI run of eca6cf5 had failed the check tests on
+the missing stitched top (13 min 18 s in all), which the commit after it
+fixed.

@@ -70,6 +70,12 @@ The worst flat hold is now +9.6 ps on ``u_ahb_slave.launch_addr[5]`` from
 netlist and parasitics beside the top's DEF from an earlier build, so flat
 timing had read old files; the target now depends on all of them.
 
+The macro placer snaps the slice origins to its grid: ``u_slice0`` and
+``u_slice1`` stand 0.018 um above the die edge, ``u_slice2`` at (160.656,
+160.608) um and ``u_slice1`` at x = 321.282 um. The channels therefore
+measure 10.20 to 10.27 um (``make check-channels``) against the 10.26 um of
+the specification, all under the 12 um limit.
+
 3 Before and After
 ------------------
 
