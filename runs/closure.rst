@@ -118,7 +118,23 @@ Every project script passed in the same run (``make checks``)::
     CHECK phy_ir PASS 0.76% 1.5% (u_phy VSS at 0.7 V)
     CHECK slice_invariants PASS 0 0 (11 runs, no checker report)
 
-7 Not Checked
+7 Rebuild of Release 1.0
+------------------------
+
+A clean clone of the tag ``v1.0`` (commit 6038966) was built with ``make
+signoff SIGNOFF_ARGS="-j 8"`` and then ``make handoff``, with an empty build
+folder (99 minutes and 7 s). It gave the same verdicts, with the record
+check now passing against ``runs/signoff.csv``, and every project check
+passed with the same figures::
+
+    SIGNOFF OPEN dbf_slice (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN aurochs_dbf (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+    handoff: 29 files and MANIFEST in build/handoff
+
+Every figure of the two reports equals that of the closing run, and the 29
+hand-off files have the same size and sha256 as those built from eca6cf5.
+
+8 Not Checked
 -------------
 
 Sign-off's DRC ran on 52 of the slice's 256 windows and 308 of the top's 1,536, as the command draws them, and took the
