@@ -391,13 +391,11 @@ File                               Content
 ``aurochs_dbf.gds``                die layout with the four slice layouts merged in, as sign-off reads it
 ``aurochs_dbf.v``                  die gate netlist, slices and PHY as instances
 ``aurochs_dbf_{ss,tt,ff}.spef``    die parasitics, one extraction
-``aurochs_dbf.{func,shift}.sdc``   die constraints by mode
-``aurochs_dbf.common.sdc``         die constraints shared by both modes
+``aurochs_dbf.{func,shift}.sdc``   die constraints by mode, standalone, for the die timed flat
 ``dbf_slice.gds``                  slice layout
 ``dbf_slice.v``                    slice gate netlist
 ``dbf_slice_{ss,tt,ff}.spef``      slice parasitics, one extraction
-``dbf_slice.{func,shift}.sdc``     slice constraints by mode
-``dbf_slice.common.sdc``           slice constraints shared by both modes
+``dbf_slice.{func,shift}.sdc``     slice constraints by mode, standalone
 ``dbf_slice.lef``                  slice abstract
 ``dbf_slice_{ss,tt,ff}.lib``       slice timing views, func mode, one corner a session
 ``dbf_slice_port_budget.txt``      share of the cycle at every slice port
@@ -417,11 +415,20 @@ The collection makes the following checks on the way.
 * The flat timing reports must be newer than every netlist and SPEF of both
   levels. They come from ``make check-flat-timing``, which ``make signoff``
   runs, in func mode.
-* Every ``source`` in the SDC files must name a file of the folder or of
-  the machine. The common SDC files source the clock-arrival procedures of
-  the sign-off installation by their installed path, and these are not part
-  of the hand-off. They set each port delay from the mean clock arrival at
-  the level's registers once the clock tree is built.
+* Each SDC is written from the level's constraints of its mode with every
+  port delay counted from a fixed reference pin. The flow's constraints find
+  that pin through the sign-off installation's clock-arrival procedures,
+  which choose the register nearest the mean clock arrival at every corner.
+  The writer runs them once on the signed-off layout (the slice alone, the
+  die flat with its slices) and writes the chosen pin into the file, so no
+  SDC of the folder sources anything, and the collection stops, naming the
+  file, if one does. The die's files also carry the slice SRAM derates of
+  flat timing.
+* A timing session that reads only the folder's netlists, SPEF, Liberty and
+  die func-mode SDC, with the kit's cell and SRAM libraries, must give every
+  figure of the flat timing summary within 1 ps: worst setup at SS, worst
+  hold at FF, the slice edge, the broadcast, PHY capture, the die's ports
+  and the PHY clock lead (``make handoff-replay``).
 * The PHY views are written again from the data-sheet table of the PHY
   views document and must match the views that both layouts used.
 * The port budgets are read from the slice's constraints (1000 ps period,

@@ -80,6 +80,7 @@ check-phy-ir:
 check-flat-timing:
 	@mkdir -p $(dir $(FLAT_LOG))
 	@PLATFORM_DIR=$(PLATFORM_DIR) PHY_VIEWS=$(abspath views/element_phy) SDC_FILE=$(abspath $(FLAT_SDC)) \
+	  FLAT_SDC_FILE=$(abspath constraints/aurochs_dbf.flat.sdc) \
 	  REPORT_PREFIX=$(abspath $(FLAT_REPORTS)) \
 	  TOP_NETLIST=$(abspath $(FLAT_TOP_DIR))/6_final.v SLICE_NETLIST=$(abspath $(FLAT_SLICE_DIR))/6_final.v \
 	  TOP_SPEF_SLOW=$(abspath $(FLAT_TOP_DIR))/6_final_slow.spef TOP_SPEF_FAST=$(abspath $(FLAT_TOP_DIR))/6_final_fast.spef \
@@ -87,7 +88,7 @@ check-flat-timing:
 	  $(LAYOUT) -exit -no_init -threads $(THREADS) scripts/checks/flat_timing.tcl > $(FLAT_LOG) 2>&1; status=$$?; \
 	  line=$$(grep '^CHECK flat_timing' $(FLAT_LOG) | tail -1); \
 	  if [ -z "$$line" ]; then echo "CHECK flat_timing FAIL - 0 (no result, exit $$status, see $(FLAT_LOG))"; exit 1; fi; \
-	  echo "$$line"; grep -A12 '^flat timing summary' $(FLAT_LOG) || true; \
+	  echo "$$line"; grep -A16 '^flat timing summary' $(FLAT_LOG) || true; \
 	  case "$$line" in *" PASS "*) test $$status -eq 0 ;; *) exit 1 ;; esac
 
 # ----------------------------------------------------------------------------
@@ -193,7 +194,7 @@ checks:
 	@$(MAKE) --no-print-directory -k $(CHECK_TARGETS)
 
 CHECK_TESTS := $(foreach name,slvt_share utilization channels output_latency reset_sim scan_shift scan_shift_die phy_ir \
-                 slice_invariants, \
+                 slice_invariants handoff_sdc, \
                  tests/scripts/$(name)_fails.sh)
 
 test-checks:

@@ -38,7 +38,55 @@ HANDOFF_FILES = \
 # The flat timing reports must be newer than every netlist and SPEF they time.
 HANDOFF_TIMED = $(foreach dir,$(HANDOFF_TOP) $(HANDOFF_SLICE),$(addprefix $(dir)/,6_final.v 6_final_slow.spef 6_final_fast.spef))
 
-.PHONY: handoff handoff-collect
+.PHONY: handoff handoff-collect handoff-check-sdc handoff-replay
+
+# ----------------------------------------------------------------------------
+# Constraints that stand alone
+# ----------------------------------------------------------------------------
+
+# Each level's SDC of each mode is written with its port delays counted from
+# the clock reference pins of the signed-off layout, which the flow's own
+# constraints find through the sign-off installation's procedures. The die is
+# resolved flat, as the flat timing check times it, and its file carries the
+# slice SRAM derates that flat timing needs.
+HANDOFF_REFERENCES = $(BUILD)/handoff_references
+SDC_PROCS         := /opt/signoff/sdc.tcl
+handoff_title_aurochs_dbf = die, $(if $(filter func,$(2)),functional,scan shift) mode, timed flat
+handoff_title_dbf_slice   = slice partition, $(if $(filter func,$(2)),functional,scan shift) mode
+
+define handoff_sdc
+@mkdir -p $(HANDOFF_REFERENCES)
+PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) PHY_VIEWS=$(abspath $(PHY_VIEW_DIR)) \
+  SDC_FILE=$(abspath constraints/$(1).$(2).sdc) OUTPUT=$(abspath $(HANDOFF_REFERENCES)/$(1).$(2).txt) \
+  SLICE_NETLIST=$(abspath $(HANDOFF_SLICE))/6_final.v SLICE_SPEF=$(abspath $(HANDOFF_SLICE))/6_final_slow.spef \
+  TOP_NETLIST=$(abspath $(HANDOFF_TOP))/6_final.v TOP_SPEF=$(abspath $(HANDOFF_TOP))/6_final_slow.spef \
+  $(LAYOUT) -exit -no_init -threads $(THREADS) scripts/handoff/resolve_sdc.tcl \
+  > $(HANDOFF_REFERENCES)/$(1).$(2).log 2>&1 || { tail -5 $(HANDOFF_REFERENCES)/$(1).$(2).log; exit 1; }
+python3 scripts/handoff/standalone_sdc.py --sdc constraints/$(1).$(2).sdc --procs $(SDC_PROCS) \
+  --references $(HANDOFF_REFERENCES)/$(1).$(2).txt $(if $(filter aurochs_dbf,$(1)),--append constraints/aurochs_dbf.flat.sdc) \
+  --title "$(call handoff_title_$(1),$(1),$(2))" -o $(HANDOFF)/$(1).$(2).sdc
+endef
+
+# A hand-off SDC that sources anything fails, named.
+handoff-check-sdc:
+	@test -n "$$(ls $(HANDOFF)/*.sdc 2>/dev/null)" || { echo "handoff: no SDC in $(HANDOFF)"; exit 1; }
+	@status=0; for file in $(HANDOFF)/*.sdc; do \
+	  if grep -v '^[[:space:]]*#' $$file | grep -Eq '(^|[][;{[:space:]])source[[:space:]]'; then \
+	    echo "handoff: $$file sources another file"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# A timing session that reads only the hand-off folder and the kit's
+# libraries must give the flat reports' figures within 1 ps.
+HANDOFF_REPLAY_LOG ?= $(BUILD)/handoff_replay.log
+
+handoff-replay:
+	@HANDOFF=$(abspath $(HANDOFF)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT) -exit -no_init -threads $(THREADS) scripts/handoff/replay_flat.tcl > $(HANDOFF_REPLAY_LOG) 2>&1; status=$$?; \
+	  line=$$(grep '^CHECK handoff_flat' $(HANDOFF_REPLAY_LOG) | tail -1); \
+	  if [ -z "$$line" ]; then echo "CHECK handoff_flat FAIL - 0 (no result, exit $$status, see $(HANDOFF_REPLAY_LOG))"; exit 1; fi; \
+	  sed -n '/^figure /,/^CHECK/p' $(HANDOFF_REPLAY_LOG) | grep -v '^CHECK'; echo "$$line"; \
+	  case "$$line" in *" PASS "*) test $$status -eq 0 ;; *) exit 1 ;; esac
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -50,6 +98,7 @@ handoff:
 	$(MAKE) --no-print-directory gds LEVEL=dbf_slice
 	$(MAKE) --no-print-directory top-gds
 	$(MAKE) --no-print-directory handoff-collect
+	$(MAKE) --no-print-directory handoff-replay
 
 handoff-collect:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
@@ -69,19 +118,11 @@ handoff-collect:
 	  done; \
 	done
 
-	@for level in aurochs_dbf dbf_slice; do \
-	  for part in func shift common; do \
-	    file=constraints/$$level.$$part.sdc; \
-	    test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
-	    cp $$file $(HANDOFF)/$$level.$$part.sdc || exit 1; \
-	  done; \
-	done
-	@grep -H '^ *source ' $(HANDOFF)/*.sdc | while IFS= read -r line; do \
-	  path=$$(echo "$$line" | sed -n 's|^[^:]*: *source \(/[^ ]*\)$$|\1|p'); \
-	  name=$$(echo "$$line" | sed -n 's|^[^:]*: *source \[file join \[file dirname \[info script\]\] \([^]/]*\)\]$$|\1|p'); \
-	  { test -n "$$name" && test -s $(HANDOFF)/$$name; } || { test -n "$$path" && test -s "$$path"; } || \
-	    { echo "handoff: $$line sources no file of the hand-off or of this machine"; exit 1; }; \
-	done
+	$(call handoff_sdc,aurochs_dbf,func)
+	$(call handoff_sdc,aurochs_dbf,shift)
+	$(call handoff_sdc,dbf_slice,func)
+	$(call handoff_sdc,dbf_slice,shift)
+	$(MAKE) --no-print-directory handoff-check-sdc
 
 	python3 $(PHY_VIEW_DIR)/make_views.py --datasheet doc/phy_views.rst --out $(HANDOFF)
 	@for name in $(PHY_VIEW_FILES); do \

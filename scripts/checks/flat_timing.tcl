@@ -16,7 +16,7 @@ proc fail {reason} {
   exit 1
 }
 
-foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF_SLOW TOP_SPEF_FAST SLICE_SPEF_SLOW SLICE_SPEF_FAST SDC_FILE PHY_VIEWS REPORT_PREFIX} {
+foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF_SLOW TOP_SPEF_FAST SLICE_SPEF_SLOW SLICE_SPEF_FAST SDC_FILE FLAT_SDC_FILE PHY_VIEWS REPORT_PREFIX} {
   if {![info exists ::env($name)]} { fail "$name is not set" }
   if {$name ni {PHY_VIEWS REPORT_PREFIX} && ![file isfile $::env($name)]} { fail "missing $::env($name)" }
 }
@@ -104,11 +104,8 @@ set ::clock_tree_built 1
 if {[catch {read_sdc $::env(SDC_FILE)} message]} { fail "SDC: $message" }
 set_propagated_clock [all_clocks]
 
-# The slice's own SRAMs have typical views only. The slice SDC derates them
-# twice as much as cells, and the top's SDC does not know them.
-set slice_typical [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64 */fakeregfile_128x64}]
-set_timing_derate -early 0.90 -cell_delay $slice_typical
-set_timing_derate -late  1.10 -cell_delay $slice_typical
+# The slice SRAM derates, which the die's mode files do not know
+if {[catch {read_sdc $::env(FLAT_SDC_FILE)} message]} { fail "SDC: $message" }
 
 # ----------------------------------------------------------------------------
 # Paths across the slice edge and into the PHY
@@ -179,6 +176,10 @@ set edge_setup [worst_of -path_delay max -corner slow -through $slice_outputs]
 set edge_hold  [worst_of -path_delay min -corner fast -through $slice_outputs]
 set bc_setup   [worst_of -path_delay max -corner slow -through $broadcast]
 set bc_hold    [worst_of -path_delay min -corner fast -through $broadcast]
+set in_setup   [worst_of -path_delay max -corner slow -from [all_inputs -no_clocks]]
+set in_hold    [worst_of -path_delay min -corner fast -from [all_inputs -no_clocks]]
+set out_setup  [worst_of -path_delay max -corner slow -to [all_outputs]]
+set out_hold   [worst_of -path_delay min -corner fast -to [all_outputs]]
 set setup_wns  [worst_slack -max -corner slow]
 set setup_tns  [total_negative_slack -max -corner slow]
 set hold_wns   [worst_slack -min -corner fast]
@@ -190,6 +191,7 @@ foreach {name value} [list \
   slice_out_setup_ss_ps $edge_setup slice_out_hold_ff_ps $edge_hold \
   broadcast_setup_ss_ps $bc_setup broadcast_hold_ff_ps $bc_hold \
   phy_setup_ss_ps $phy_setup phy_hold_ff_ps $phy_hold \
+  inputs_setup_ss_ps $in_setup inputs_hold_ff_ps $in_hold outputs_setup_ss_ps $out_setup outputs_hold_ff_ps $out_hold \
   phy_clock_lead_ss_ps $lead(slow) phy_clock_lead_ff_ps $lead(fast)] {
   lappend summary [format "  %-24s %10.1f" $name $value]
 }
