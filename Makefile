@@ -211,6 +211,8 @@ BENCH_JOBS ?= $(shell nproc)
 ci-bench:
 	$(SIGNOFF) run signoff/aurochs_dbf.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) \
 	  --out $(BUILD)/signoff/ci_bench
+	$(SIGNOFF) run signoff/dbf_slice.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) \
+	  --out $(BUILD)/signoff/ci_bench_slice
 
 ci-slice-place:
 	$(MAKE) place LEVEL=dbf_slice

@@ -12,37 +12,27 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
-    "top": "tb_aurochs_dbf",
-    "instance": "dut.u_slice0",
-    "files": [
-      "rtl/top/*.sv",
-      "tb/element_phy_pkg.sv",
-      "tb/ahb_master.sv",
-      "tb/carrier_feeder.sv",
-      "tb/tb_aurochs_dbf.sv"
-    ],
+    "top": "tb_dbf_slice",
+    "files": ["tb/tb_dbf_slice.sv"],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases/slice_workload",
+      "tests/cases/slice_switch",
+      "tests/cases/slice_reset",
+      "tests/cases/slice_config"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=switch",
-      "+test=double",
-      "+test=rst_clk",
-      "+test=rst_hclk",
-      "+test=underflow",
-      "+test=malformed",
-      "+test=carriers128",
-      "+test=wide",
-      "+test=last_edge",
-      "+test=ahb",
-      "+test=early +case=rst_clk"
+      "+test=reset",
+      "+test=config"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dbf_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_128x64", "fakeregfile_128x64", "fakeram7_64x28", "element_phy"],
+  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_128x64", "fakeregfile_128x64", "fakeram7_64x28"],
   "platform": "asap7",
   "flow": {"config": "flow/settings/dbf_slice.tcl", "sdc": ["constraints/dbf_slice.func.sdc"]},
   "goal": {"figure": "bench_element_msps", "claimed": null},

@@ -200,29 +200,125 @@ Port             Dir    Width  Description
 ``bc_valid``     in     1      high for the 64 slot cycles of every frame
 ``bc_first``     in     1      high with slot 0 of a frame
 ``bc_data``      in     48     [23:0] layer-0 sample {Q[23:12], I[11:0]}, [47:24] layer 1
-``bc_set``       in     1      set of the frame, valid with ``bc_valid``
+``bc_set``       in     1      set of the frame, held while ``bc_valid`` is high
 ``cfg_valid``    in     1      one-cycle request
 ``cfg_write``    in     1      write when high
-``cfg_addr``     in     11     weight or coefficient index (see below)
+``cfg_addr``     in     11     weight or coefficient index (section 5.3)
 ``cfg_wdata``    in     24     weight {Q[23:12], I[11:0]}, or coefficient in [11:0]
 ``cfg_rvalid``   out    1      one-cycle return, for reads and writes alike
-``cfg_rdata``    out    24     read data, 0 for writes
+``cfg_rdata``    out    24     read data with ``cfg_rvalid``, else 0
 ``out_data``     out    32     {Q[31:16], I[15:0]}
 ``out_first``    out    1      first sample of an output frame
 ``out_set``      out    1      set tag of the output frame
 ``out_live``     out    1      0 while muted, with ``out_data`` 0
-``scan_en``      in     1      shift enable
+``scan_en``      in     1      shift enable, low in functional operation
 ``scan_in``      in     2      chain inputs
 ``scan_out``     out    2      chain outputs, tied low in RTL
 ===============  =====  =====  =============================================================
 
-With ``cfg_addr[10]`` = 0 the index ``cfg_addr[9:0]`` is a weight
-{element[2:0], slot[5:0], layer}. With ``cfg_addr[10]`` = 1 the index
-``cfg_addr[8:0]`` is a coefficient {branch[5:0], tap[2:0]}, and ``cfg_addr[9]`` is
-always 0. One ``cfg_`` access is outstanding at a time, and the slice answers
-each with exactly one ``cfg_rvalid`` pulse within 16 cycles. Every access
-reaches the shadow set. A coefficient tap at or above ``TAPS`` reads 0 and
-ignores writes.
+Cycles are counted at the rising edges of ``clk``. An input is taken at the
+edge that samples it, and an output holds the value registered at the edge
+that starts its cycle. The inputs that this section does not constrain may
+take any value, and the slice must give the same outputs for every choice.
+
+5.1 Reset
+---------
+
+Edge ``R0`` is the first edge that samples ``rst_n`` low, and edge ``E0`` is
+the first edge after it that samples ``rst_n`` high. ``rst_n`` is low for one
+edge at least. The slice registers ``rst_n`` once more, so its logic is in
+reset from edge ``R0+1`` through edge ``E0``. The behaviour around a reset is
+given in the following table.
+
+==========================  ==========================================================================
+Item                        Rule
+==========================  ==========================================================================
+inputs                      ``bc_``, ``cfg_`` and ``scan_in`` are ignored from edge ``R0`` through
+                            edge ``E0``, so they may take any value there
+first legal cycle           the cycle that ends at edge ``E0+1``. ``bc_valid`` and ``cfg_valid`` may be
+                            high from this cycle on.
+outputs                     the values registered at edge ``R0`` follow the rules of this section.
+                            Every output is 0 from edge ``R0+1`` until the first output frame after
+                            the reset (section 5.2).
+access in flight            ends with its ``cfg_rvalid`` at edge ``R0`` at the latest, or without one.
+                            A write may or may not have taken effect, and no other entry changes.
+sets and mute               the current set of the weights and of the coefficients is 0, and the
+                            output is muted
+memories                    weights and coefficients of both sets are kept
+==========================  ==========================================================================
+
+The top drives ``bc_valid``, ``bc_first`` and ``cfg_valid`` low from edge
+``R0`` through ``E0``. Its first frame start is sampled at edge ``E0+4``, and
+its first request at edge ``E0+1`` at the earliest.
+
+5.2 Broadcast Frames and Output
+-------------------------------
+
+A frame is 64 consecutive cycles with ``bc_valid`` high. The first carries slot
+0 with ``bc_first`` high, and the others carry slots 1 to 63 with ``bc_first``
+low. ``bc_set`` holds the set of the frame in all 64 cycles. While
+``bc_valid`` is low, ``bc_first``, ``bc_set`` and ``bc_data`` may take any
+value.
+
+After a reset ``bc_valid`` stays low until the first frame, which may start
+in any cycle from the first legal cycle on. From then on a frame starts every
+512 cycles without a gap until the next reset. A reset may begin in any cycle
+of a frame, and the frame is then lost.
+
+The output runs in frames of 512 cycles, with ``out_first`` high in the first
+cycle and ``out_set`` and ``out_live`` constant over the frame. The frame
+start of broadcast frame ``F`` begins an output frame 154 cycles later, which
+carries the frame before ``F``. The output frame of ``F`` therefore begins
+``LATENCY`` = 666 cycles after the cycle of its ``bc_first`` (counted from the
+cycle with ``bc_first`` high to the cycle with ``out_first`` high). The output
+frame begun by the first frame start after a reset carries no broadcast frame
+and is muted with ``out_set`` 0. Before it every output is 0, and after it the
+output frames follow without a gap. The word order within an output frame is
+given in section 4.2.
+
+A frame whose ``bc_set`` differs from the current set is a switch-over frame.
+It makes its set the current one, and the output is live from its output
+frame until the next reset. ``out_set`` of the output frame of ``F`` is the
+``bc_set`` of ``F``. ``out_data`` is 0 in every cycle in which ``out_live`` is
+0. The first switch-over after a reset may be the first frame, because the
+first filter frame reads every history word as zero (design specification,
+section 5.2).
+
+5.3 Configuration Access
+------------------------
+
+An access is one cycle with ``cfg_valid`` high, in which ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata`` hold the request. While ``cfg_valid`` is low
+they may take any value. The fields of ``cfg_addr`` are given in the following
+table.
+
+==================  ===========================  ==========================================
+``cfg_addr[10]``    Index                        Entry
+==================  ===========================  ==========================================
+0                   ``cfg_addr[9:0]``            weight {element[2:0], slot[5:0], layer}
+1                   ``cfg_addr[8:0]``            coefficient {branch[5:0], tap[2:0]},
+                                                 ``cfg_addr[9]`` is 0
+==================  ===========================  ==========================================
+
+A weight write takes all 24 bits of ``cfg_wdata``, and a coefficient write
+takes ``cfg_wdata[11:0]`` and ignores the rest. A read ignores ``cfg_wdata``
+and returns the weight, or the coefficient in ``cfg_rdata[11:0]`` with the
+upper bits 0. A coefficient tap at or above ``TAPS`` reads 0 and ignores
+writes.
+
+The slice answers each access with exactly one ``cfg_rvalid`` pulse in one of
+the 16 cycles that follow the ``cfg_valid`` cycle, with ``cfg_rdata`` 0 for a
+write. One access is outstanding at a time, and the next ``cfg_valid`` may
+come in the cycle in which ``cfg_rvalid`` is high or in any later one.
+
+Every access reaches the shadow set, which is the set other than the current
+one. A switch-over moves the current set of the weights when the frame reaches
+the MAC, 512 cycles after its ``bc_first``, and that of the coefficients about
+150 cycles later, when it reaches the filter. Between the cycle of the
+``bc_first`` of a switch-over frame and the cycle of the ``out_first`` of its
+output frame, a write must not be presented, and a read returns the entry of
+either set. The top refuses every shadow write while a switch-over is pending,
+and pending covers this window.
 
 
 6 AHB-Lite Slave

@@ -63,18 +63,13 @@ lef   = "$build/macro_views/fakeregfile_128x64.lef"
 model = ["sim/macros/fakeregfile_128x64.v"]
 
 # ----------------------------------------------------------------------------
-# Macros of the surrounding top, simulated with the bench
+# Macro of the top, whose wrapper the slice's file list takes in with the
+# other SRAM wrappers
 # ----------------------------------------------------------------------------
 
 [[macro]]
 name  = "fakeram7_64x28"
 model = ["sim/macros/fakeram7_64x28.v"]
-
-[[macro]]
-name  = "element_phy"
-lef   = "views/element_phy/element_phy.lef"
-lib   = { slow = "views/element_phy/element_phy_ss.lib", typical = "views/element_phy/element_phy_tt.lib", fast = "views/element_phy/element_phy_ff.lib" }
-model = ["tb/element_phy_model.sv"]
 
 # ----------------------------------------------------------------------------
 # Scan
