@@ -20,8 +20,8 @@ copies of the hardened partition ``dbf_slice`` (``u_slice0`` to ``u_slice3``,
 eight elements each) and the PHY black box ``element_phy`` (``u_phy``). The
 design values below follow the outline derived at RTL freeze (Aurochs-DBF
 Design Specification, section 10.2). Measured figures come from the
-closing sign-off run of commit eca6cf5 and from the layouts of the run record
-"Both Levels on the Outline of RTL Freeze", which that run rebuilt.
+sign-off run of release 1.1 (commit 9957db1) and from the layouts of the run
+record "Both Levels on the Outline of RTL Freeze", which that run rebuilt.
 
 1.1 Outline
 -----------
@@ -134,8 +134,8 @@ shares and the measured drop.
 ===================  =====  ========  ==================================================
 Part                 Share  Drop      Measured
 ===================  =====  ========  ==================================================
-inside a slice       1.0%   6.3 mV    0.72% VDD, 0.59% VSS
-top grid             2.0%   12.6 mV   1.29% VDD, 1.57% VSS
+inside a slice       1.0%   6.3 mV    0.73% VDD, 0.59% VSS
+top grid             2.0%   12.6 mV   1.42% VDD, 1.58% VSS
 total per rail       3.0%   18.9 mV
 at the PHY's pins    1.5%   9.45 mV   0.76%
 ===================  =====  ========  ==================================================
@@ -364,13 +364,15 @@ The following figures and views are not final.
   are empty in both GDS files, and LVS on ASAP7 traces metal and pins only.
 * DRC windows. Sign-off runs the DRC deck on a fifth of the 10 um windows, as
   the sign-off tool chooses for dies of this size: 308 of 1,536 at the top
-  and 52 of 256 in the slice in the closing run (run record "Closing Sign-Off
-  Run"). The windows drawn were not checked to include the slot-map and PHY
+  and 52 of 256 in the slice in the sign-off run of release 1.1 (run record
+  "Release 1.1 Sign-Off Run"). The windows drawn were not checked to include the slot-map and PHY
   areas.
 * Power. Sign-off estimates power from the activity of the testbench's
   workload run, with the macro figures of section 3:
-  52.7 mW a slice and 293.4 mW for the die with the four slices and the
-  PHY at TT (run record "Closing Sign-Off Run").
+  57.7 mW a slice and 313.3 mW for the die with the four slices and the
+  PHY at TT (run record "Release 1.1 Sign-Off Run"). The slice's figure
+  comes from the workload run of its own testbench, which carries slice 0's
+  share of the die's workload, and the die counts each slice copy with it.
 * Parasitics. ASAP7 has one set of extraction rules, so the SS, TT and FF
   parasitics come from one extraction and the corners differ by their Liberty
   alone.
@@ -444,20 +446,19 @@ in ``FOLDER``, and ``HANDOFF=FOLDER`` moves the output.
 10 Runs
 =======
 
-One clean ``make signoff`` built both levels of this outline from their
-sources, signed each off whole and ran the project's checks (run record
-"Closing Sign-Off Run"). It gave SIGNOFF OPEN at both levels: the slice
-passes every check but its mutant bar (25 of 30 against 26, after three
-attempts at better tests), and the top every check but the one that needs a
-passing slice. Every project check passed, among them flat timing of both
+One clean ``make signoff`` of commit 9957db1 built both levels of this
+outline from their sources, signed each off whole and ran the project's
+checks (run record "Release 1.1 Sign-Off Run"). It gave SIGNOFF PASS at both
+levels, and every project check passed, among them flat timing of both
 levels (setup +31.4 ps at SS, hold +9.6 ps at FF) and the scan shift through
-all eleven chains of the die.
+all eleven chains of the die. The slice is signed off with its own testbench
+at its ports, which caught 26 of 30 drawn mutants and 17 of 20 in control
+logic.
 
-On the previous outline (151.74 um slice), whole sign-off runs of both levels,
-the project's checks and a hand-off build from the frozen RTL were run (run
-record "Whole Sign-Off Runs of Both Levels"). The slice passed every check but
-its mutant bar (25 of 30 against 26), and the top every check but the one
-that needs a passing slice. Both items stay open in ``signoff/pending``.
+The closing run of release 1.0 (commit eca6cf5, run record "Closing Sign-Off
+Run") built the same layouts and gave SIGNOFF OPEN at both levels, because
+the die's testbench, which then tested the slice as ``u_slice0``, caught 25
+of the 30 mutants of the slice's draw.
 
 The following were not run on either outline: flat timing in shift mode,
 timing of the ``scan_en`` transition, gate simulation with delays (sign-off's

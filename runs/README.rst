@@ -36,6 +36,8 @@ top freeze 2       aurochs_dbf   GDS        +216.5    0          +9.0       0   
 top freeze 3       aurochs_dbf   GDS        +205.2    0          +9.6       0         0         1,596.1     outline_freeze.rst
 closing slice      dbf_slice     sign-off   +31.5     0          +8.7       1         0         5,289.8     closure.rst
 closing top        aurochs_dbf   sign-off   +212.3    0          +10.0      0         0         1,596.1     closure.rst
+release 1.1 slice  dbf_slice     sign-off   +31.5     0          +8.7       1         0         5,289.8     release11.rst
+release 1.1 top    aurochs_dbf   sign-off   +212.3    0          +10.0      0         0         1,596.1     release11.rst
 =================  ============  =========  ========  =========  =========  ========  ========  ==========  ========================
 
 Area is the standard-cell area without taps, fill and macros. The synthesis
@@ -45,5 +47,6 @@ runs of both levels are in ``signoff_top.rst``, and their figures in
 ``signoff.csv``. The layouts on the outline of RTL freeze (150.39 um slices)
 are in ``outline_freeze.rst``; the overflow of the slice there is one track
 over the derated capacity of one M6 edge. The closing sign-off run of both
-levels is in ``closure.rst``, the hand-off build that followed it in
-``handoff.rst``, and the time of the CI steps in ``ci.rst``.
+levels is in ``closure.rst``. The sign-off run of release 1.1, the first in
+which both levels pass, is in ``release11.rst``, the hand-off build that
+followed it in ``handoff.rst``, and the time of the CI steps in ``ci.rst``.
