@@ -20,24 +20,27 @@ saved:
   the top flow through its stitch on the placed slice's views first.
 
 The following table gives the steps of a clean clone, before from earlier
-runs of the same steps and after from the run of the release commit 6038966
-on this machine, with an empty ``HOME``, while a whole ``make signoff`` used
-eight cores beside it. All nine steps passed.
+runs of the same steps, then from the run of release commit 6038966 and from
+the run of release commit 0fbf591 on this machine, each with an empty
+``HOME`` while a whole ``make signoff`` used eight cores beside it. All nine
+steps passed in both release runs. In release 1.1 the bench step runs the
+slice's own testbench and mutant check as well (230 s of its 603 s, beside
+368 s for the die's), and the check tests include the hand-off SDC test.
 
-======================  ==============  ==============
-Step                    Before          After
-======================  ==============  ==============
-ci-model                n.a.            6 s
-ci-bench                476 s           410 s
-ci-slice-place          n.a.            34 s
-ci-equivalence          n.a.            17 s
-ci-early-slice          n.a.            146 s
-ci-early-top            n.a.            87 s
-ci-floorplan            153 s           7 s
-ci-floorplan-fails      n.a.            6 s
-ci-check-tests          n.a.            129 s
-whole run               about 25 min    14 min 1 s
-======================  ==============  ==============
+======================  ==============  ==============  ==============
+Step                    Before          Release 1.0     Release 1.1
+======================  ==============  ==============  ==============
+ci-model                n.a.            6 s             10 s
+ci-bench                476 s           410 s           603 s
+ci-slice-place          n.a.            34 s            27 s
+ci-equivalence          n.a.            17 s            18 s
+ci-early-slice          n.a.            146 s           112 s
+ci-early-top            n.a.            87 s            54 s
+ci-floorplan            153 s           7 s             6 s
+ci-floorplan-fails      n.a.            6 s             5 s
+ci-check-tests          n.a.            129 s           72 s
+whole run               about 25 min    14 min 1 s      15 min 7 s
+======================  ==============  ==============  ==============
 
 Figures marked n.a. were not timed before the steps printed their time. The
 floorplan check's 153 s were timed by hand on the placed slice of the new
