@@ -109,9 +109,23 @@ with ``record`` now comparing every figure with the ones just written::
     SIGNOFF PASS aurochs_dbf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     top release exit 0 after 2548 s
 
-6 Not Run
----------
+6 Rebuild of the Release Commit
+-------------------------------
 
-The release commit differs from commit 9957db1 only in documents, run
-records and ``runs/signoff.csv``, which no build step reads. It was not
-rebuilt from a clean checkout in this run.
+The release commit 0fbf591 differs from commit 9957db1 only in documents, run
+records and ``runs/signoff.csv``. A clean clone of it, with an empty build
+folder, was rebuilt with ``make signoff SIGNOFF_ARGS="-j 8"`` (4,574 s,
+without ``--record``, so ``record`` compared every figure with the release's)
+and then ``make handoff`` (63 s), while CI ran beside it::
+
+    SIGNOFF PASS dbf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aurochs_dbf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    make signoff exit 0 after 4574 s
+    CHECK handoff_flat PASS 0.05 1.0 (largest gap 0.05 ps against 1.0 ps, setup ss 31.4 ps, hold ff 9.6 ps, PHY hold ff 69.1 ps)
+    make handoff exit 0 after 63 s
+
+All twelve project checks passed again. Of the 86 figures of the slice's
+report and the 91 of the die's, only the simulation time differs (0.80 s
+against 0.84 s, 15.5 s against 13.6 s). The 27 hand-off files match those of
+the sign-off run byte for byte, and only the MANIFEST's first line differs,
+which now names the commit without local changes.
