@@ -38,7 +38,8 @@
       "+test=carriers128",
       "+test=wide",
       "+test=last_edge",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=workload +case=full"
     ]
   },
   "spec": "doc/specification.rst",

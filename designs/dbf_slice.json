@@ -19,7 +19,9 @@
       "tests/cases/slice_workload",
       "tests/cases/slice_switch",
       "tests/cases/slice_reset",
-      "tests/cases/slice_config"
+      "tests/cases/slice_config",
+      "tests/cases/slice_full",
+      "tests/cases/slice_idle"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -27,7 +29,9 @@
       "+test=workload",
       "+test=switch",
       "+test=reset",
-      "+test=config"
+      "+test=config",
+      "+test=full",
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,6 +29,7 @@ from dbf_model import (
     pack_beat,
     pack_iq,
     slotmap_addr,
+    unpack_beat,
     weight_addr,
 )
 
@@ -261,6 +262,23 @@ def plan_carriers128(rng):
     return [Carrier(number, layer, slot, 1) for number, (slot, layer) in enumerate(placements)]
 
 
+def plan_full(rng):
+    """Both layers tiled by carriers of widths 1 to 16, so every slot carries two."""
+    widths = {}
+    for layer in range(2):
+        widths[layer] = []
+        while sum(widths[layer]) < 64:
+            widths[layer].append(rng.randint(1, min(16, 64 - sum(widths[layer]))))
+    numbers = rng.sample(range(128), len(widths[0]) + len(widths[1]))
+    carriers = []
+    for layer in range(2):
+        slot = 0
+        for width in widths[layer]:
+            carriers.append(Carrier(numbers.pop(), layer, slot, width))
+            slot += width
+    return carriers
+
+
 def plan_wide(rng):
     numbers = rng.sample(range(128), 6)
     firsts = [0, 16, 32, 48]
@@ -402,6 +420,56 @@ def case_wide(taps):
     return case
 
 
+def case_full(taps):
+    case = Case("full", taps, case_seed("full"))
+    rng = random.Random(case.seed)
+    carriers = plan_full(rng)
+    coefs = [rng.randint(-2048, 2047) for _ in range(64 * taps)]
+    case.configs["cfg.hex"] = config_writes(rng, carriers, taps, coefs, full_scale=True)
+
+    loud = {c.number for c in carriers}
+    for _ in range(3):
+        add_block(case, block_beats(rng, carriers, full_scale_carriers=loud))
+
+    # Every subchannel sample must be nonzero, so that no slot of bc_data is idle
+    for beats in case.blocks:
+        for word in beats:
+            if any(sample == (0, 0) for sample in unpack_beat(word)["samples"]):
+                raise ValueError(f"{case.name}: zero sample in {word:016x}")
+
+    case.steps = [("config", "cfg.hex"), ("switch",), ("block", 0), ("block", 1), ("block", 2)]
+    case.feed = "B0 B1 B2 back to back after the switch request, 1024 beats each"
+    case.notes.append(f"{len(carriers)} carriers fill all 64 slots of both layers")
+    return case
+
+
+def case_idle(taps):
+    """The configuration of the full case, and blocks whose beats are all dropped."""
+    full = case_full(taps)
+    case = Case("idle", taps, case_seed("idle"))
+    rng = random.Random(case.seed)
+
+    # A carrier that the full plan leaves free gets a record without its valid bit
+    writes = full.configs["cfg.hex"]
+    records = [write for write in writes if write[0] < slotmap_addr(128)]
+    used = {address for address, _ in records}
+    silent = Carrier(rng.choice([n for n in range(128) if slotmap_addr(n) not in used]), 0, 0, 1, valid=False)
+    silent_record = (slotmap_addr(silent.number), silent.record)
+    case.configs["cfg.hex"] = sorted(records + [silent_record]) + writes[len(records):]
+
+    # Eight beats a block, as a one-slot carrier sends, so that B2 outlasts the
+    # skid buffer and meets back-pressure while B0 is broadcast.
+    for _ in range(3):
+        beats = [pack_beat(silent.number, 0, pair, (random_sample(rng, True), random_sample(rng, True)), pair == 7)
+                 for pair in range(8)]
+        add_block(case, beats, len(beats))
+
+    case.steps = [("config", "cfg.hex"), ("switch",), ("block", 0), ("block", 1), ("block", 2)]
+    case.feed = "B0 B1 B2 back to back after the switch request, eight dropped beats each"
+    case.notes.append(f"carrier {silent.number} has no valid record, so every block is broadcast as zeros")
+    return case
+
+
 def all_cases(taps):
     return [
         case_workload(taps),
@@ -416,5 +484,7 @@ def all_cases(taps):
         simple_case("last_edge", taps, 2, "B0 complete at the last legal edge before boundary 1, "
                     "B1 one edge too late for boundary 2", zero_after=0),
         simple_case("ahb", taps, 1, "B0 in slot 0 after the register checks"),
+        case_full(taps),
+        case_idle(taps),
     ]
 

@@ -33,7 +33,7 @@ from pathlib import Path
 
 import numpy as np
 
-from cases import case_seed, case_workload
+from cases import case_full, case_idle, case_seed, case_workload
 from dbf_model import (
     SLICES,
     SLOTS,
@@ -416,12 +416,11 @@ def load_cycles(values, gap):
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-def run_workload(taps):
-    """Slice 0's share of the die's workload case."""
-    run = SliceRun("workload", taps, random_inputs=False)
-    case = case_workload(taps)
+def die_share(name, case):
+    """Slice 0's share of a die case, with every idle input held as the top holds it."""
+    run = SliceRun(name, case.taps, random_inputs=False)
 
-    device = Device(taps)
+    device = Device(case.taps)
     device.configure(case.configs["cfg.hex"])
     device.request_switch()
     blocks = [device.take_block(beats)[:2] for beats in case.blocks]
@@ -440,7 +439,7 @@ def run_workload(taps):
     load(run, values, start + 2, gap=3, upper=False)
     zero = np.zeros((SLOTS, 2, 2), dtype=np.int64)
 
-    # Muted zero frames until the set is loaded, then the three blocks
+    # Muted zero frames until the set is loaded, then the blocks
     muted = load_cycles(values, 3) // FRAME_CYCLES + 1
     at = stream(run, start + 3, muted, lambda n: (zero, 0))
     for frames, frame_set in blocks:
@@ -455,8 +454,20 @@ def run_workload(taps):
             if live:
                 lane0.extend(f"{int(w):08x}" for w in phy_words(out_r, out_i)[:, 0])
     if lane0 != run.expect[:len(lane0)]:
-        raise AssertionError("slice workload differs from slice 0 of the die model")
+        raise AssertionError(f"slice {name} differs from slice 0 of the die model")
     return run
+
+
+def run_workload(taps):
+    return die_share("workload", case_workload(taps))
+
+
+def run_full(taps):
+    return die_share("full", case_full(taps))
+
+
+def run_idle(taps):
+    return die_share("idle", case_idle(taps))
 
 
 def run_switch(taps):
@@ -601,7 +612,7 @@ def run_config(taps):
 
 
 def all_runs(taps):
-    return [run_workload(taps), run_switch(taps), run_reset(taps), run_config(taps)]
+    return [run_workload(taps), run_switch(taps), run_reset(taps), run_config(taps), run_full(taps), run_idle(taps)]
 
 
 def write_all(out, taps, names=None):
