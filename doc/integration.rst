@@ -227,7 +227,8 @@ blockage                           M1 to M7 over the whole outline
 signal pins                        144 data and lane-control pins, ``clk`` and ``lock``, M5,
                                    north face
 supply pins                        six stripes of each rail on M7, 20 um apart
-capture                            rising ``clk``, 90 ps setup, 30 ps hold at an internal flop
+capture                            rising ``clk``, 90 ps setup and 30 ps hold at the capture
+                                   flop, 30 ps and 90 ps at the ``clk`` pin
 clock insertion                    60 ps at every corner
 power                              35 mW
 ``lock``                           asynchronous output, synchronized into STATUS.LOCK
@@ -279,6 +280,20 @@ setup at the PHY pins, SS                    0 ps or more    +396.3 ps
 hold at the PHY pins, FF                     0 ps or more    +69.1 ps
 PHY clock lead, FF                           at least 60 ps  113.9 ps
 ===========================================  ==============  ==============================================
+
+The setup and hold rows read the data sheet's 90 ps and 30 ps at the PHY's
+capture flop, 60 ps behind the ``clk`` pin, as the views do (Element PHY
+Views, section 2.1). Read at the pin instead, with the insertion for clock
+balancing only, both slacks move by 60 ps. The following table gives both
+readings, from flat timing on the release 1.1 layouts (run record "Hand-Off
+Build of Release 1.1", section 7).
+
+=================================  ===========  ===========
+Reading of the data sheet          Setup, SS    Hold, FF
+=================================  ===========  ===========
+at the capture flop (the views)    +396.3 ps    +69.1 ps
+at the ``clk`` pin                 +336.3 ps    +129.1 ps
+=================================  ===========  ===========
 
 
 6 Modes and Test
@@ -393,7 +408,7 @@ File                               Content
 ``aurochs_dbf.gds``                die layout with the four slice layouts merged in, as sign-off reads it
 ``aurochs_dbf.v``                  die gate netlist, slices and PHY as instances
 ``aurochs_dbf_{ss,tt,ff}.spef``    die parasitics, one extraction
-``aurochs_dbf.{func,shift}.sdc``   die constraints by mode, standalone, for the die timed flat
+``aurochs_dbf.{func,shift}.sdc``   die constraints by mode, standalone, flat or with the slice views
 ``dbf_slice.gds``                  slice layout
 ``dbf_slice.v``                    slice gate netlist
 ``dbf_slice_{ss,tt,ff}.spef``      slice parasitics, one extraction
@@ -425,12 +440,26 @@ The collection makes the following checks on the way.
   die flat with its slices) and writes the chosen pin into the file, so no
   SDC of the folder sources anything, and the collection stops, naming the
   file, if one does. The die's files also carry the slice SRAM derates of
-  flat timing.
-* A timing session that reads only the folder's netlists, SPEF, Liberty and
-  die func-mode SDC, with the kit's cell and SRAM libraries, must give every
-  figure of the flat timing summary within 1 ps: worst setup at SS, worst
-  hold at FF, the slice edge, the broadcast, PHY capture, the die's ports
-  and the PHY clock lead (``make handoff-replay``).
+  flat timing and count ``clk`` as section 9.1 describes.
+* A flat timing session that reads only the folder's netlists, SPEF,
+  Liberty and die func-mode SDC, with the kit's cell and SRAM libraries, must
+  give every figure of the flat timing summary within 1 ps: worst setup at
+  SS, worst hold at FF, the slice edge, the broadcast, PHY capture, the die's
+  ports and the PHY clock lead (``make handoff-replay``, one session a
+  corner).
+* A session of the die with each slice as its Liberty view, in the timer that
+  sign-off runs, must give the func-mode slack of the top's sign-off report
+  within 1 ps at SS, TT and FF: worst setup and hold at the registers and
+  macro pins, and at the output ports (``make handoff-replay-top``). It reads
+  the folder's netlist, Liberty views and die SDC, with sign-off's own
+  parasitics and reference pins in place of the folder's. A second session a
+  corner reads the folder alone, must read the SDC as written, and prints
+  its figures beside sign-off's. They differ, because the folder's SPEF is
+  the layout's own extraction rather than sign-off's, and because the die
+  counts its ``clk`` ports from the mean arrival of all its registers and
+  sign-off from that of the top's registers alone, which comes about 28 ps
+  later at SS. The report is read from ``build/signoff/aurochs_dbf``, and
+  ``TOP_SIGNOFF=FOLDER`` names another sign-off run of the same layout.
 * The PHY views are written again from the data-sheet table of the PHY
   views document and must match the views that both layouts used.
 * The port budgets are read from the slice's constraints (1000 ps period,
@@ -441,6 +470,39 @@ The collection makes the following checks on the way.
 
 ``make handoff-collect BUILD=FOLDER`` runs the collection alone on the build
 in ``FOLDER``, and ``HANDOFF=FOLDER`` moves the output.
+
+9.1 Die Constraints
+-------------------
+
+The die's port budgets count from the register nearest the mean ``clk``
+arrival of all the die's registers, the slices' included, as flat timing
+finds it. That register lies inside ``u_slice3``, so a session that reads the
+slices as their Liberty views has no such pin. The die's SDC therefore counts
+the ``clk`` port delays from the last top-level pin on the register's clock
+path, the input of the clock buffer that drives ``u_slice3/clk``
+(``clkbuf_leaf_1_clk/A``), and adds the rest of that path as a figure for
+each corner. The session names its corner in the Tcl variable
+``aurochs_dbf_corner`` (``ss``, ``tt`` or ``ff``) before it reads the file,
+which stops with an error otherwise. The following table gives the figures of
+release 1.1 (run record "Hand-Off Build of Release 1.1", section 6).
+
+======  ==========  ==========
+Corner  Early       Late
+======  ==========  ==========
+ss      176.227 ps  209.032 ps
+tt      131.773 ps  155.094 ps
+ff      107.275 ps  125.389 ps
+======  ==========  ==========
+
+An input delay adds the late figure to its ``-max`` value and the early one
+to its ``-min`` value. An output delay subtracts the early figure from
+``-max`` and the late one from ``-min``, because an output is captured on the
+early edge for setup and on the late one for hold. The pin's arrival does not
+depend on how the slices are read, so both kinds of session count the ports
+from the same time, and flat timing gives the figures of the register
+reference within 0.001 ps. The clock reconvergence credit of a path launched
+inside ``u_slice3`` stops at the pin, not at the register. ``hclk`` counts
+from a top-level register in both kinds of session.
 
 
 10 Runs

@@ -38,7 +38,7 @@ HANDOFF_FILES = \
 # The flat timing reports must be newer than every netlist and SPEF they time.
 HANDOFF_TIMED = $(foreach dir,$(HANDOFF_TOP) $(HANDOFF_SLICE),$(addprefix $(dir)/,6_final.v 6_final_slow.spef 6_final_fast.spef))
 
-.PHONY: handoff handoff-collect handoff-check-sdc handoff-replay
+.PHONY: handoff handoff-collect handoff-check-sdc handoff-replay handoff-replay-top
 
 # ----------------------------------------------------------------------------
 # Constraints that stand alone
@@ -48,11 +48,15 @@ HANDOFF_TIMED = $(foreach dir,$(HANDOFF_TOP) $(HANDOFF_SLICE),$(addprefix $(dir)
 # the clock reference pins of the signed-off layout, which the flow's own
 # constraints find through the sign-off installation's procedures. The die is
 # resolved flat, as the flat timing check times it, and its file carries the
-# slice SRAM derates that flat timing needs.
+# slice SRAM derates that flat timing needs. A die reference inside a slice
+# is written as the top-level pin ahead of it plus the rest of its clock path
+# by corner, which the session selects with aurochs_dbf_corner, so that a
+# session with the slices' Liberty views reads the file too.
 HANDOFF_REFERENCES = $(BUILD)/handoff_references
 SDC_PROCS         := /opt/signoff/sdc.tcl
-handoff_title_aurochs_dbf = die, $(if $(filter func,$(2)),functional,scan shift) mode, timed flat
+handoff_title_aurochs_dbf = die, $(if $(filter func,$(2)),functional,scan shift) mode
 handoff_title_dbf_slice   = slice partition, $(if $(filter func,$(2)),functional,scan shift) mode
+handoff_corner_aurochs_dbf = --corner-variable aurochs_dbf_corner
 
 define handoff_sdc
 @mkdir -p $(HANDOFF_REFERENCES)
@@ -64,7 +68,7 @@ PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) PHY_VIEWS=$(abspath $(PHY_VIEW_DIR)) \
   > $(HANDOFF_REFERENCES)/$(1).$(2).log 2>&1 || { tail -5 $(HANDOFF_REFERENCES)/$(1).$(2).log; exit 1; }
 python3 scripts/handoff/standalone_sdc.py --sdc constraints/$(1).$(2).sdc --procs $(SDC_PROCS) \
   --references $(HANDOFF_REFERENCES)/$(1).$(2).txt $(if $(filter aurochs_dbf,$(1)),--append constraints/aurochs_dbf.flat.sdc) \
-  --title "$(call handoff_title_$(1),$(1),$(2))" -o $(HANDOFF)/$(1).$(2).sdc
+  --title "$(call handoff_title_$(1),$(1),$(2))" $(handoff_corner_$(1)) -o $(HANDOFF)/$(1).$(2).sdc
 endef
 
 # A hand-off SDC that sources anything fails, named.
@@ -77,16 +81,43 @@ handoff-check-sdc:
 	done; exit $$status
 
 # A timing session that reads only the hand-off folder and the kit's
-# libraries must give the flat reports' figures within 1 ps.
+# libraries must give the flat reports' figures within 1 ps, one session a
+# corner.
 HANDOFF_REPLAY_LOG ?= $(BUILD)/handoff_replay.log
 
 handoff-replay:
-	@HANDOFF=$(abspath $(HANDOFF)) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYOUT) -exit -no_init -threads $(THREADS) scripts/handoff/replay_flat.tcl > $(HANDOFF_REPLAY_LOG) 2>&1; status=$$?; \
-	  line=$$(grep '^CHECK handoff_flat' $(HANDOFF_REPLAY_LOG) | tail -1); \
-	  if [ -z "$$line" ]; then echo "CHECK handoff_flat FAIL - 0 (no result, exit $$status, see $(HANDOFF_REPLAY_LOG))"; exit 1; fi; \
-	  sed -n '/^figure /,/^CHECK/p' $(HANDOFF_REPLAY_LOG) | grep -v '^CHECK'; echo "$$line"; \
-	  case "$$line" in *" PASS "*) test $$status -eq 0 ;; *) exit 1 ;; esac
+	@mkdir -p $(dir $(HANDOFF_REPLAY_LOG))
+	@for corner in ss ff; do \
+	  HANDOFF=$(abspath $(HANDOFF)) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner \
+	    $(LAYOUT) -exit -no_init -threads $(THREADS) scripts/handoff/replay_flat.tcl \
+	    > $(basename $(HANDOFF_REPLAY_LOG))_$$corner.log 2>&1 || echo "replay_flat: exit $$? at $$corner" >> $(basename $(HANDOFF_REPLAY_LOG))_$$corner.log; \
+	done
+	@python3 scripts/handoff/compare_figures.py --check handoff_flat --flat-report $(HANDOFF)/flat_timing_ss.rpt \
+	  --figures $(foreach corner,ss ff,$(basename $(HANDOFF_REPLAY_LOG))_$(corner).log) > $(HANDOFF_REPLAY_LOG) 2>&1; status=$$?; \
+	  cat $(HANDOFF_REPLAY_LOG); grep -q '^CHECK handoff_flat PASS ' $(HANDOFF_REPLAY_LOG) && test $$status -eq 0
+
+# The top with each slice as its Liberty view, in the timer that sign-off
+# runs, one session a corner. With sign-off's own parasitics and reference
+# pins in place of the folder's, the SDC must give the func-mode slack of the
+# top's sign-off report within 1 ps. The folder's own figures are shown
+# beside, and their session must read the SDC as written.
+HANDOFF_STA            ?= sta
+TOP_SIGNOFF            ?= $(BUILD)/signoff/aurochs_dbf
+HANDOFF_REPLAY_TOP_LOG ?= $(BUILD)/handoff_replay_top.log
+replay_top_log          = $(basename $(HANDOFF_REPLAY_TOP_LOG))_$(1).log
+
+handoff-replay-top:
+	@mkdir -p $(dir $(HANDOFF_REPLAY_TOP_LOG))
+	@for session in ss tt ff signoff_ss signoff_tt signoff_ff; do \
+	  corner=$${session#signoff_}; signoff=$$(test $$session = $$corner || echo $(abspath $(TOP_SIGNOFF))); \
+	  HANDOFF=$(abspath $(HANDOFF)) PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner SIGNOFF_DIR=$$signoff \
+	    $(HANDOFF_STA) -exit -no_init -threads $(THREADS) scripts/handoff/replay_top.tcl \
+	    > $(call replay_top_log,$$session) 2>&1 || echo "replay_top: exit $$? in session $$session" >> $(call replay_top_log,$$session); \
+	done
+	@python3 scripts/handoff/compare_figures.py --check handoff_top --signoff-report $(TOP_SIGNOFF)/report.json \
+	  --figures $(foreach corner,ss tt ff,$(call replay_top_log,signoff_$(corner))) \
+	  --beside $(foreach corner,ss tt ff,$(call replay_top_log,$(corner))) > $(HANDOFF_REPLAY_TOP_LOG) 2>&1; status=$$?; \
+	  cat $(HANDOFF_REPLAY_TOP_LOG); grep -q '^CHECK handoff_top PASS ' $(HANDOFF_REPLAY_TOP_LOG) && test $$status -eq 0
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -99,6 +130,7 @@ handoff:
 	$(MAKE) --no-print-directory top-gds
 	$(MAKE) --no-print-directory handoff-collect
 	$(MAKE) --no-print-directory handoff-replay
+	$(MAKE) --no-print-directory handoff-replay-top
 
 handoff-collect:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)

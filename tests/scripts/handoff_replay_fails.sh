@@ -7,7 +7,7 @@ set -euo pipefail
 # Needs the hand-off folder of make handoff.
 root=$(cd "$(dirname "$0")/../.." && pwd)
 handoff=${HANDOFF:-$root/build/handoff}
-work=$root/build/checks/tests/handoff_replay
+work=${WORK:-$root/build/checks/tests/handoff_replay}
 rm -rf "$work" && mkdir -p "$work/handoff"
 cd "$root"
 
@@ -16,14 +16,17 @@ for file in "$handoff"/*; do
   ln -s "$file" "$work/handoff/$(basename "$file")"
 done
 
-# clk counted from a PHY launch register, whose clock comes early
+# clk counted from a PHY launch register, whose clock comes early, with no
+# latency beyond it
 rm "$work/handoff/aurochs_dbf.func.sdc"
-sed 's|^set clk_outside \[list -clock clk -reference_pin \[get_pins {[^}]*}\]\]$|set clk_outside [list -clock clk -reference_pin [get_pins {u_output_pack.tx_data[0]$_DFF_P_/CLK}]]|' \
+sed -e 's|^set clk_outside \[list -clock clk -reference_pin \[get_pins {[^}]*}\]\]$|set clk_outside [list -clock clk -reference_pin [get_pins {u_output_pack.tx_data[0]$_DFF_P_/CLK}]]|' \
+  -e 's|^lassign \[dict get .*\] clk_early clk_late$|lassign {0 0} clk_early clk_late|' \
   "$handoff/aurochs_dbf.func.sdc" > "$work/handoff/aurochs_dbf.func.sdc"
 grep -q 'u_output_pack.tx_data\[0\]\$_DFF_P_/CLK' "$work/handoff/aurochs_dbf.func.sdc" || {
   echo "handoff_replay_fails: the reference line was not found"; exit 1; }
 
-if make --no-print-directory handoff-replay HANDOFF="$work/handoff" HANDOFF_REPLAY_LOG="$work/replay.log" > "$work/make.log" 2>&1; then
+if make --no-print-directory handoff-replay HANDOFF="$work/handoff" HANDOFF_REPLAY_LOG="$work/replay.log" \
+  ${THREADS:+THREADS=$THREADS} > "$work/make.log" 2>&1; then
   echo "handoff_replay_fails: a moved clock reference passed"; exit 1
 fi
 grep -q '^CHECK handoff_flat FAIL [0-9]' "$work/make.log" || {
