@@ -140,7 +140,8 @@ tags the half with the input's current set. If a switch-over request is
 outstanding at that moment, the input first flips its set, so the new slot map
 serves the first lookup of the block and the half carries the new set.
 
-Each beat is looked up in the active slot map. The word at address
+Each beat is looked up in the active slot map, once a switch-over after
+reset has made that map valid. The word at address
 ``cin_carrier[6:1]`` holds two records, and ``cin_carrier[0]`` selects the
 record. The slot is the record's first slot plus ``cin_subch``. The rules for
 malformed beats, which are dropped, are given in the interface specification,
@@ -165,8 +166,9 @@ section 3).
 In every frame the broadcast drives ``bc_valid`` for ``c = 0`` to 63 with slot
 ``s = c`` and ``bc_first`` with slot 0. For slot ``s`` of frame ``f`` it reads
 banks ``{bp, 0, s[5]}`` and ``{bp, 1, s[5]}`` at word ``{s[4:0], f[3:1]}`` and
-takes bits [23:0] of each word when ``f[0]`` is 0, else bits [47:24]. A slot and
-layer whose occupancy bit is clear gives zero. ``bc_data`` is {layer-1 sample,
+takes bits [23:0] of each word when ``f[0]`` is 0, else bits [47:24]. A bank is
+read only for a slot and layer whose occupancy bit is set, and a clear bit
+gives zero without a read. ``bc_data`` is {layer-1 sample,
 layer-0 sample}, and ``bc_set`` is the tag of the half (or the previous set for a
 zero block). Every ``bc_`` signal passes the same number of register stages to
 each of the four slices.
@@ -241,8 +243,10 @@ slot or branch in consecutive cycles, so one slot-buffer read and one
 coefficient read serve two cycles.
 
 The slot buffer writes frame ``F`` from the ``bc_`` bus into half ``hw``, which
-alternates every frame, and stores ``bc_set`` with the half. The MAC reads frame
-``F`` from that half during the next slice frame period.
+alternates every frame, and stores ``bc_set`` with the half. A word that is zero
+in both layers is not written, and a flag for each slot and half records
+which slots were written (section 8.3). The MAC reads frame ``F`` from that
+half during the next slice frame period.
 
 5.2 Set Tag, Mute and History
 -----------------------------
@@ -316,13 +320,17 @@ assertion that no two requesters drive it in one cycle.
 Memory       Functional access                                         Configuration access
 ===========  ========================================================  ======================================
 corner-turn  input writes half ``ip``, broadcast reads half ``bp``     none
-slot map     input reads the active macro once per beat                shadow macro only
-slot frames  write port from ``bc_`` (64 words a frame), read port     none
-             by the MAC (one read for each pair and slot)
-weights      MAC reads one word every cycle from the active set        the two macros of the shadow set only
+slot map     input reads the active macro once per beat, from the      shadow macro only
+             first switch-over after reset on
+slot frames  write port from ``bc_`` (the words of a frame that are    none
+             not zero), read port by the MAC (one read for each pair
+             and used slot while live)
+weights      MAC reads one word a cycle from the active set, for each  the two macros of the shadow set only
+             used slot while live
 history      read every cycle in bank ``t[0]``, written back an odd    none
-             number of cycles later
-coefficient  filter reads in the cycle of each pair's even element     the cycle of each pair's odd element
+             number of cycles later, muted or not
+coefficient  filter reads in the cycle of each pair's even element,    the cycle of each pair's odd element
+             while the tag's ``live`` is 1
 ===========  ========================================================  ======================================
 
 The write of a beat and the broadcast read never meet in one half, because
@@ -504,6 +512,429 @@ Reset        Effect
 ===========  ===============================================================================
 
 
+8.1 Clock Gating
+----------------
+
+Clock gating is planned from the data flow. A register group is the set of
+registers of one unit that share one load condition, and it holds its value
+in the cycles in which that condition is false. Reloading the same word,
+zeros at idle included, is not holding, so a pipeline that moves in every
+cycle has nothing to gate. Every group that holds its value in at least half
+of the cycles at the operating point or at the idle point is gated, unless a
+cost (timing, area, or a gate over too few registers) outweighs the saving.
+The two points are given in the following table.
+
+==========  ===============================================================================
+Point       Traffic
+==========  ===============================================================================
+operating   every slot of both layers carries a carrier, so a frame carries 128 subchannel
+            samples and a block 1,024 beats, all 32 elements are live, frames follow back
+            to back, and no configuration access is made
+idle        the configuration has been made active by a switch-over and the output is live,
+            but every block carries only dropped beats, so every slot is zero
+==========  ===============================================================================
+
+At the operating point of release 1.1 the registers drew 15.1 mW and the
+clock tree 3.6 mW of each slice's 63.6 mW (runs/power12.rst), and the gating
+below is aimed at that share. The following rules apply at both levels.
+
+* Every gate is a ``dbf_clock_gate`` in the RTL, with ``scan_en`` on its test
+  enable, so that scan holds it open. Synthesis infers no gates, so every
+  gate of the netlist is one of the RTL's.
+* A gate drives at least 8 registers. Its own clock pin and latch toggle in
+  every cycle, at about the clock load of two or three flops, so a gate over
+  fewer registers saves little and adds a branch to balance. A smaller group
+  shares a gate whose condition covers its own, or stays ungated.
+* An enable comes from a register, or from a gate or two of registers, and a
+  condition known only late in a cycle is registered one cycle ahead. The
+  gate's clock pin lies ahead of its registers' clock pins in the tree, so
+  the enable must settle early.
+* A group with a synchronous reset keeps its gate open while the reset is
+  asserted.
+* SRAM clock pins stay on the ungated tree, because each macro's own enable
+  already stops its accesses.
+* An SRAM access whose word nothing uses is not made, except that the filter
+  history is read and rewritten in every frame, muted or not (section 5.2).
+
+The registers behind gates are given in the following table. The counts are
+those of the synthesized netlists.
+
+===========  =========  =====================  =====================  =======  ================
+Level        Registers  Gated, release 1.1     Gated, this plan       Gates    Smallest gate
+===========  =========  =====================  =====================  =======  ================
+slice        7,908      98 of 7,771 (1.3%)     1,434 (18.1%)          17       24 registers
+top          2,597      384 of 2,595 (14.8%)   2,048 (78.9%)          47       10 registers
+===========  =========  =====================  =====================  =======  ================
+
+8.2 Register Groups of the Slice
+--------------------------------
+
+The following table gives the plan for every register of the synthesized
+slice with ``TAPS`` = 3, from the schedule of section 5.1 with ``bc_valid``
+high in 64 of 512 cycles. Hold shares are in percent of the cycles at each
+point, and gate instance names are given without the ``u_icg`` cell inside
+them.
+
+=============  ============================================  =====  ==================================  =====  =====  ======================================
+Unit           Registers                                     Count  Load condition                      Op     Idle   Gate, or reason for none
+=============  ============================================  =====  ==================================  =====  =====  ======================================
+input          ``rst_slice_n``                               1      every cycle                         0      0      none
+input          ``bc_valid_q``, ``bc_first_q``,               3      every cycle                         0      0      none
+               ``cfg_valid_q``
+input          ``bc_data_q``, ``bc_set_q``                   49     every cycle                         0      0      none, port registers whose gate
+                                                                                                                      would take its enable from the port
+input          ``cfg_write_q``, ``cfg_addr_q``,              36     every cycle                         0      0      none, as above
+               ``cfg_wdata_q``
+slot buffer    ``write_half``, ``write_slot``,               135    ``bc_valid_q``                      87.5   87.5   ``u_slot_buffer.u_write_gate``,
+               ``slot_used``                                                                                          open in reset
+slot buffer    ``read_half``, ``half_set``                   3      frame start                         99.8   99.8   shares ``u_write_gate``, because
+                                                                                                                      a frame start always has ``bc_valid_q``
+slot buffer    ``read_pending``                              1      every cycle                         0      0      none
+slot buffer    ``read_data``                                 48     slot-buffer read one cycle before   50     100    ``u_slot_buffer.u_read_gate``
+MAC            ``running``, ``mac_set``, ``live``            3      frame start                         99.8   99.8   none, 3 registers with reset
+MAC            ``cycle``, ``used``, ``bank_read_done``,      54     every cycle                         0      0      none
+               ``stage_valid``, ``stage_first``,
+               ``stage_tag``, ``stage_bank``,
+               ``stage_used``, ``stage_read``
+MAC            ``g_bank[b].word``, the two banks of the      96     read of bank ``b`` one cycle        50     100    ``u_mac.g_bank[b].u_word_gate``,
+               current set                                          before                                            one for each bank
+MAC            ``g_bank[b].word``, the two banks of the      96     read of bank ``b`` one cycle        100    100    as above
+               shadow set                                           before
+MAC            ``cfg_read_bank``                             2      configuration weight access         100    100    none, 2 registers
+MAC            ``sample_op``                                 48     slot-buffer read two cycles         50     100    ``u_mac.u_sample_gate``
+                                                                    before
+MAC            ``weight_op``                                 48     weight read two cycles before       0      100    ``u_mac.u_weight_gate``
+MAC            ``g_product.u_mult`` ``part_q``, ``product``  576    weight read three or four cycles    0      100    ``u_mac.u_product_gate``
+                                                                    before
+MAC            ``layer_re``, ``layer_im``                    100    weight read five cycles before      0      100    ``u_mac.u_layer_gate``
+MAC            ``mac_re``, ``mac_im``                        36     every cycle                         0      0      none, zero results are loaded
+IFFT           ``x_re``, ``x_im``, the lines and outputs     5,381  every cycle                         0      0      none, the pipeline moves in every
+               of ``u_bf1`` to ``u_bf6``, the coefficient                                                             cycle and reloads zeros at idle
+               and product registers of ``u_twiddle16``
+               and ``u_twiddle64``, ``stage_time``,
+               ``count``, ``synced``, ``out_valid``,
+               ``out_first``, ``out_tag``
+IFFT           ``tag_new``, ``tag_old``                      8      input position 0 of the element     99.2   99.2   none, 4 registers with reset for
+                                                                                                                      each element of a pair
+IFFT           ``tag_hold``                                  4      output position 0 of the element    99.2   99.2   none, 2 registers for each element
+filter         ``read_valid``, ``read_first``,               292    every cycle                         0      0      none
+               ``read_re``, ``read_im``, ``stage_valid``,
+               ``stage_first``, ``stage_tag``,
+               ``stage_zero``, ``stage_bank``,
+               ``stage_addr``, ``input_re``, ``input_im``,
+               ``history_read_done``, ``coef_read_done``,
+               ``cfg_read_done``, ``write_word``,
+               ``accumulator_re``, ``accumulator_im``,
+               ``out_re``, ``out_im``
+filter         ``g_tap`` ``u_mult_re`` and ``u_mult_im``     552    every cycle                         0      0      none, the sample changes in every
+               ``part_q``, ``product``                                                                                cycle
+filter         ``read_tag``, ``read_index``                  11     ``in_valid``                        0      0      none, ``in_valid`` stays high from
+                                                                                                                      the first output frame on
+filter         ``seen_frame``, ``history_zero``              2      first frame marks after reset       99.8   99.8   none, 2 registers with reset
+filter         ``g_bank[b].word``                            128    history read of bank ``b`` one      50     50     ``u_filter.g_bank[b].u_word_gate``
+                                                                    cycle before
+filter         ``coef_word``                                 36     coefficient read one cycle before   50     50     ``u_filter.u_coef_gate``
+filter         ``cfg_coef_rdata``                            36     configuration coefficient read      100    100    ``u_filter.u_cfg_gate``
+configuration  ``state``                                     3      every cycle                         0      0      none
+configuration  ``hold_write``, ``hold_addr``,                36     request accepted                    100    100    ``u_cfg.u_hold_gate``
+               ``hold_wdata``
+configuration  ``response_data``                             24     request accepted, or read result    100    100    ``u_cfg.u_response_gate``
+output         ``out_data``, ``out_first``, ``out_set``,     36     every cycle                         0      0      none
+               ``out_live``, ``cfg_rvalid``
+output         ``cfg_rdata``                                 24     response, and the cycle after it    100    100    ``u_out.u_rdata_gate``, open in reset
+=============  ============================================  =====  ==================================  =====  =====  ======================================
+
+The slice holds 7,908 registers, of which 1,434 (18.1%) sit behind 17 gates.
+The smallest gates drive 24 registers (``u_cfg.u_response_gate`` and
+``u_out.u_rdata_gate``). No group of fewer than 8 registers has a gate of its
+own. Such a group either shares a gate whose condition covers its own, as the
+set tags do, or stays ungated, because a gate's clock pin and latch toggle in
+every cycle and cost about as much as two or three flops. The set tags lost
+the gate of two registers that they had in release 1.1 for that reason.
+
+8.3 Load Conditions and Memory Accesses of the Slice
+----------------------------------------------------
+
+Several groups loaded in every cycle before and now load only when their
+word is needed. In each case nothing reads the register while its condition
+is false, as the following table shows.
+
+================================  =====================================  ======================================================
+Registers                         Condition                              Why nothing reads them otherwise
+================================  =====================================  ======================================================
+``cfg_rdata`` (port)              response, and the cycle after it       The port is 0 outside ``cfg_rvalid``. The register
+                                                                         takes the data with the response and 0 in the next
+                                                                         cycle, because RESPOND never follows RESPOND, and then
+                                                                         holds 0 until the next response.
+``sample_op``                     slot-buffer read two cycles before     One slot-buffer read serves both elements of a pair,
+                                                                         so the second element would reload the same word.
+``weight_op``, multipliers,       the weight of the sample was read      A sample is skipped when the output is muted or its
+``layer_re``, ``layer_im``                                               slot is zero in both layers. Its result is forced to
+                                                                         0, which is what section 7.1 gives for it (``m`` is 0
+                                                                         while muted, and ``(0 + 128) >> 8`` is 0 for a zero
+                                                                         slot). Every stage loads for every sample that was
+                                                                         read, so a read sample never meets a stale operand.
+``slot_used``                     ``bc_valid_q``                         Each slot flag is written with its word, and the MAC
+                                                                         reads it only while ``live`` is 1. The first frame
+                                                                         start after a reset finds the reset tag, equal to the
+                                                                         reset set, so ``live`` can rise at the second frame
+                                                                         start at the earliest. The half taken then holds a
+                                                                         whole frame written since the reset, so the flags
+                                                                         need no reset.
+================================  =====================================  ======================================================
+
+The MAC looks up the flag of the slot of its next cycle and registers it in
+``used``. At a frame start the lookup goes to the half that becomes the read
+half at that edge.
+
+An SRAM access whose word nothing uses is not made, except that the filter
+history is read and rewritten in every frame, muted or not (section 5.2). The
+following table gives the accesses of the slice in one frame period at the
+two points.
+
+=======================  ========================================  =====  =====  =============================================================
+Memory and access        Made in                                   Op     Idle   Unused accesses
+=======================  ========================================  =====  =====  =============================================================
+slot frames, write       ``bc_valid_q`` with a word that is not    64     0      A zero word is never read, so it is not written.
+                         zero in both layers
+slot frames, read        even cycle of a pair, while ``live`` is   256    0      None. A muted period or a zero slot reads nothing.
+                         1 and the slot flag is set
+weights, read            every cycle, while ``live`` is 1 and      512    0      None. A slot with one zero layer is still read for the other
+                         the slot flag is set                                    layer.
+weights, configuration   the shadow set, for each access           0      0      None.
+history, read            every cycle, bank ``t[0]``                512    512    Made muted or not, as section 5.2 requires.
+history, write-back      every cycle, three cycles after the read  512    512    Made muted or not, as section 5.2 requires.
+coefficients, read       even cycle of a pair, while the tag's     256    256    At idle the words meet zero samples and a zero history, but
+                         ``live`` is 1                                           this is known only in the cycle of the read, when the sample
+                                                                                 arrives from the IFFT and the history word is read. Skipping
+                                                                                 them would take a record of zero frames for each element over
+                                                                                 ``TAPS`` frames, carried through the IFFT, which is not built.
+coefficients,            odd cycle of a pair                       0      0      None. The configuration side waits for the odd cycle whether
+configuration                                                                    or not the even cycle reads, so ``cfg_rvalid`` keeps its timing.
+=======================  ========================================  =====  =====  =============================================================
+
+Before this plan the slot buffer wrote every broadcast word, and the weights
+and the slot buffer were read in every frame period from the first frame on,
+muted or not. The coefficients were read in every pair, muted or not.
+
+8.4 Gates of the Slice
+----------------------
+
+Every enable comes from a register, or from a gate or two of registers. The
+port registers of ``bc_data`` and the ``cfg_`` request fields are not gated,
+although they hold in 87.5% and 100% of the cycles. Their enables would come
+straight from ``bc_valid`` and ``cfg_valid``, and a trial layout with those
+gates left 8.9 ps of enable setup at SS, because a gate's clock pin lies
+about 90 ps ahead of its registers. The following table gives the gates.
+
+==================================  =========  =============================================
+Gate                                Registers  Enable
+==================================  =========  =============================================
+``u_slot_buffer.u_write_gate``      138        ``bc_valid_q | ~rst_n``
+``u_slot_buffer.u_read_gate``       48         ``read_pending``
+``u_mac.g_bank[b].u_word_gate``     4 x 48     ``bank_read_done[b]``, for each bank ``b``
+``u_mac.u_sample_gate``             48         ``stage_read[2]``
+``u_mac.u_weight_gate``             48         ``stage_used[2]``
+``u_mac.u_product_gate``            576        ``stage_used[3] | stage_used[4]``
+``u_mac.u_layer_gate``              100        ``stage_used[5]``
+``u_filter.g_bank[b].u_word_gate``  2 x 64     ``history_read_done[b]``, for each bank ``b``
+``u_filter.u_coef_gate``            36         ``coef_read_done``
+``u_filter.u_cfg_gate``             36         ``cfg_read_done``
+``u_cfg.u_hold_gate``               36         IDLE and ``cfg_valid_q``
+``u_cfg.u_response_gate``           24         accepted request, or MODIFY of a read
+``u_out.u_rdata_gate``              24         RESPOND, ``cfg_rvalid`` or ``~rst_n``
+==================================  =========  =============================================
+
+The two stages of each MAC multiplier share ``u_product_gate``. A stage that is
+clocked for its neighbour's sample takes a stale value only for a skipped
+sample, whose result is forced to 0.
+
+8.5 Register Groups of the Top Level
+------------------------------------
+
+The five gates of the ``hclk`` domain take ``hclk``, and their registers stay
+in the ``hclk`` scan chain. The following table gives the plan for every
+register group of the synthesized top level, one row per group. Unused bits
+are removed by synthesis. Hold shares are in percent of the cycles of the
+group's own clock, operating point first.
+
+=============  =======================================  =====  =========================================  =====  =====  ======================================
+Unit           Group                                    Regs   Load condition                             Oper.  Idle   Gate or reason for none
+=============  =======================================  =====  =========================================  =====  =====  ======================================
+carrier input  ``port_beat``                            63     every cycle                                0      0      port register, whose gate would take
+                                                                                                                        its enable straight from ``cin_valid``
+carrier input  ``fifo[i]``, one group per entry         4x63   ``port_valid`` and write pointer at ``i``  96.9   100.0  ``g_entry[i].u_entry_gate``
+carrier input  ``lk_beat``                              63     head present, not in RESYNC, block         87.5   99.9   ``u_lookup_gate``
+                                                               open or its half free
+carrier input  ``rd_beat``                              57     ``lk_valid``                               87.5   99.99  ``u_read_gate``
+carrier input  ``mr_beat``                              57     ``rd_valid``                               87.5   99.99  ``u_merge_gate``
+carrier input  ``wr_bank``, ``wr_addr``, ``wr_data``,   66     ``mr_valid``                               87.5   99.99  ``u_write_gate``
+               ``vd_position``
+carrier input  ``half_occupancy[h]``, one group per     2x128  clear after a start into half ``h``, or    93.7   99.99  ``g_occupancy[h].u_occupancy_gate``
+               half                                            a write into half ``h``
+carrier input  ``half_set``                             2      block start                                100.0  100.0  2 registers
+carrier input  ``half``, ``half_full``                  3      block completion, half freed               100.0  100.0  3 registers
+carrier input  ``fifo_write``, ``fifo_read``            4      beat written, beat popped                  87.5   99.99  2 registers for each condition
+carrier input  ``resync``, ``block_open``, ``set``,     4      beat popped, start with a switch           87.5   99.99  4 registers
+               ``map_enabled``                                 request
+carrier input  ``port_valid``, ``fifo_count``,          14     every cycle                                0      0      loads every cycle
+               ``cin_ready``, ``switch_done``,
+               ``half_clear``, stage valids
+slot map       ``capture[m]``, one group per macro      2x24   access of macro ``m`` in the cycle         87.5   99.99  ``g_capture[m].u_capture_gate``
+                                                               before (``capture_en``)
+slot map       ``access_write``, ``access_carrier``,    20     request taken in IDLE                      100.0  100.0  ``u_access_gate``
+               ``access_record``
+slot map       ``cfg_rdata``                            12     MERGE state                                100.0  100.0  ``u_answer_gate``
+slot map       ``state``, ``access_bank``               3      configuration access                       100.0  100.0  3 registers
+slot map       ``cfg_done``, ``capture_en``, lookup     6      every cycle                                0      0      loads every cycle
+               and access bank delays
+corner-turn    ``capture[b]``, one group per bank       8x48   read of bank ``b`` in the cycle before     96.9   100.0  ``g_capture[b].u_capture_gate``
+corner-turn    ``capture_en``, half and slot delays     12     every cycle                                0      0      loads every cycle
+broadcast      ``rd_addr``, ``rd_half``,                10     slot cycle (``c`` below 64)                87.5   87.5   ``u_request_gate``
+               ``rd_slot_high``
+broadcast      ``bc1_data``                             48     ``d2_bus_valid``                           87.5   87.5   ``u_bus_gate``
+broadcast      ``bc_data[s]``, one group per slice      4x48   ``bc1_valid``                              87.5   87.5   ``g_stage2[s].u_slice_gate``
+broadcast      ``frame``                                4      last cycle of a frame                      99.8   99.8   4 registers
+broadcast      ``take``, ``half``, ``block_set``,       4      block boundary                             100.0  100.0  4 registers
+               ``free_half``
+broadcast      ``cycle``, ``slot_copy``, read valids,   56     every cycle                                0      0      loads every cycle
+               request and alignment stages,
+               ``bc1_`` and ``bc_`` valid, first
+               and set
+AHB-Lite       ``scratch``                              32     SCRATCH write, or reset                    100.0  100.0  ``u_scratch_gate`` on ``hclk``
+AHB-Lite       ``launch_addr``, ``launch_write``        15     transfer taken                             100.0  100.0  ``u_address_gate`` on ``hclk``
+AHB-Lite       ``launch_wdata``                         24     LAUNCH state                               100.0  100.0  ``u_wdata_gate`` on ``hclk``
+AHB-Lite       ``ahb_hrdata``                           32     every cycle, zero while idle               0      0      port register, reloaded in every cycle
+AHB-Lite       ``state``, ``ready_q``                   4      transfer and response                      100.0  100.0  4 registers
+AHB-Lite       ``ahb_hresp``, ``scratch_write``,        3      every cycle                                0      0      loads every cycle
+               ``launch``
+crossing       ``req_addr``, ``req_write``,             39     ``launch``                                 100.0  100.0  ``u_request_gate`` on ``hclk``
+               ``req_wdata``
+crossing       ``reply_rdata``, ``reply_err``           33     response toggle seen                       100.0  100.0  ``u_reply_gate`` on ``hclk``
+crossing       ``cmd_addr``, ``cmd_write``,             40     request toggle seen                        100.0  100.0  ``u_command_gate``
+               ``cmd_wdata``, ``cmd_seq``
+crossing       ``ans_rdata_held``, ``ans_err_held``,    34     ``ans_valid``                              100.0  100.0  ``u_answer_gate``
+               ``ans_seq``
+crossing       ``req_toggle``, ``req_seq``,             5      request launched, answered, seen or        100.0  100.0  at most 3 registers on each clock
+               ``outstanding``, ``ans_toggle``,                taken
+               ``cmd_valid``
+crossing       synchronizers, ``*_toggle_seen``,        11     every cycle                                0      0      loads every cycle
+               ``reply_valid``
+configuration  ``map_write``, ``map_carrier``,          59     ``cmd_take``                               100.0  100.0  ``u_held_gate``
+               ``map_record``, ``answer_slice``,
+               ``answer_coef``, ``answer_write``,
+               ``held_addr``, ``held_wdata``
+configuration  ``cfg_write[s]``, ``cfg_addr[s]``,       4x36   ``issue[s]``                               100.0  100.0  ``g_request[s].u_request_gate``
+               ``cfg_wdata[s]``, one group per slice
+configuration  ``rdata_q[s]``, one group per slice      4x24   ``waiting[s]``                             100.0  100.0  ``g_return[s].u_return_gate``
+configuration  ``ans_rdata``, ``ans_err``               33     ``cmd_valid`` or state not IDLE            100.0  100.0  ``u_answer_gate``
+configuration  ``state``, ``aborted``, ``pending``,     10     access and switch-over events              100.0  100.0  at most 4 registers for each condition
+               ``flipped``, ``switch_request``,
+               ``waiting``
+configuration  ``issue``, ``cfg_valid``, ``rvalid_q``,  17     every cycle                                0      0      loads every cycle
+               ``ans_valid``, ``map_valid``,
+               ``flags_clear``
+status         ``drop_count``, ``drop_full``            17     dropped beat, or reset                     100.0  99.99  ``u_drop_gate``
+status         ``underflow_count``,                     17     zero block while live, or reset            100.0  100.0  ``u_underflow_gate``
+               ``underflow_full``
+status         lock synchronizer, ``lock_q``,           6      every cycle                                0      0      loads every cycle
+               ``flags``
+output         ``data_q``                               128    every cycle                                0      0      loads every cycle, the output streams
+output         ``tx_data``                              128    every cycle                                0      0      loads every cycle, the output streams
+output         ``tx_ctrl``                              16     every cycle                                0      0      loads every cycle
+output         ``first_q``, ``set_q``, ``live_q``       9      every cycle                                0      0      loads every cycle
+top            reset synchronizers, ``slice_rst_n``     5      every cycle                                0      0      loads every cycle
+=============  =======================================  =====  =========================================  =====  =====  ======================================
+
+The slot map figures are those of the active map. The capture of the shadow
+map holds in every cycle at both points.
+
+The output stages, ``ahb_hrdata`` and the control registers stay ungated, 549
+registers in all. The output stages and ``ahb_hrdata`` reload a word in every
+cycle, which is not holding. ``ahb_hrdata`` could only hold its zero under a
+gate if its state decode were repeated for the enable together with the bus
+inputs, which is not worth 32 registers at a quarter of the ``clk`` rate. The
+control registers load every cycle or form groups of at most 4 registers.
+
+8.6 Load Conditions and Memory Accesses of the Top Level
+--------------------------------------------------------
+
+Several groups loaded in every cycle before the gating plan. They now load
+only under a condition that the data flow gives, and nothing reads them
+while it is false. The following table gives each such condition and its
+readers.
+
+==============================  ========================================  ================================================================
+Group                           Condition                                 Readers while the condition is false
+==============================  ========================================  ================================================================
+``lk_beat``                     head present, not in RESYNC, and the      none: ``lk_valid`` is set only after a pop outside RESYNC, which
+                                block open or its half free               needs this condition. The slot map address is used only with
+                                                                          ``lookup_valid``, and ``rd_beat`` loads only with ``lk_valid``
+``rd_beat``, ``mr_beat``        valid of the stage before                 none: the next stage loads only with this stage's valid
+``wr_bank``, ``wr_addr``,       ``mr_valid``                              none: the corner-turn write and the occupancy update use them
+``wr_data``, ``vd_position``                                              only with ``vd_write``, which is set only from ``mr_valid``
+``half_occupancy`` clear        the cycle after a start (``half_clear``)  none: the broadcast reads a half only while it is full, and the
+                                                                          first write of the block follows three cycles after the clear
+slot map ``capture[m]``         access of macro ``m`` the cycle before    none: the lookup takes it in the cycle after its read, and the
+                                                                          configuration in MERGE, the cycle after the capture of its read
+broadcast read address          slot cycle (``c`` below 64)               none: a bank takes the address only with a read, and the read
+                                                                          delays select only samples that ``bc1_data`` takes with bus valid
+``bc1_data``                    ``d2_bus_valid``                          none: ``bc_data`` loads only with ``bc1_valid``, its delay
+``bc_data[s]``                  ``bc1_valid``                             slice ``s`` only, which ignores ``bc_data`` while ``bc_valid`` is
+                                                                          low (interface specification, section 5.2)
+``cfg_write``, ``cfg_addr``,    ``issue[s]``                              slice ``s`` only, which ignores them while ``cfg_valid`` is low
+``cfg_wdata`` of slice ``s``                                              (interface specification, section 5.3)
+``rdata_q[s]``                  ``waiting[s]``                            none: the answer takes ``rdata_q`` only when the access is done,
+                                                                          the cycle after the ``cfg_rvalid`` that ``waiting`` covers
+``ans_rdata``, ``ans_err``      ``cmd_valid`` or state not IDLE           none: the crossing takes them only with ``ans_valid``, which is
+                                                                          set only at a request taken in IDLE or in MAP and SLICE
+==============================  ========================================  ================================================================
+
+``bc_valid``, ``bc_first``, ``bc_set``, ``cfg_valid`` and every top-level port
+keep their value in every cycle. At the slice ports only ``bc_data`` while
+``bc_valid`` is low and the ``cfg_`` request fields while ``cfg_valid`` is low
+can differ from before, which the interface specification leaves free. Every
+``bc_`` signal still passes ``bc1`` and the stage of its slice, two registers,
+to each of the four slices.
+
+The lookup stage takes the pop without the drain term of the start
+(``pipeline_empty``), which keeps its enable two gates deep. It loads in at
+most four extra cycles at a block start, and it stays off while a new block
+waits for its half, which at the operating point can last most of a block.
+
+An SRAM access whose word nothing uses is not made. The accesses of the top
+level are given in the following table.
+
+==========================  ======================================  ===================================================
+Access                      When                                    Word used
+==========================  ======================================  ===================================================
+corner-turn write           each beat that passes validation        yes, broadcast unless a later beat of the block
+                                                                    overwrites the same word
+corner-turn read            slot cycles of a taken block, one read  yes. A slot and layer whose occupancy bit is clear
+                            for each layer whose occupancy bit is   was read before and forced to zero, and is no
+                            set                                     longer read
+slot map lookup             each beat after RESYNC, in the active   yes. Before the first switch-over every beat is
+                            map, once a switch-over has enabled     discarded whatever its record, so these lookups
+                            the map                                 are no longer made
+slot map READ               each SLOTMAP access, in the shadow map  yes, the read data or the other record of a write
+slot map MERGE write        each SLOTMAP write                      yes
+==========================  ======================================  ===================================================
+
+At the idle point the broadcast now makes no corner-turn read, where it made
+128 reads in every frame before. At the operating point every slot is
+occupied, and the 128 reads of a frame remain.
+
+8.7 Enable Timing
+-----------------
+
+Every enable of the top level comes from registers through at most two
+levels of simple gates, except that of ``u_address_gate``, which takes the
+AHB-Lite inputs through one gate and has the 2.4 ns that the bus leaves of
+the ``hclk`` period. The carrier input's port register is not gated,
+because its enable would come straight from ``cin_valid``, and neither are
+the slice's port registers (section 8.4). The enable checks of every gate are closed at SS and FF in the routed layout,
+and their worst slack is given in runs/power12.rst.
+
 9 Switch-Over
 =============
 
@@ -645,38 +1076,40 @@ rows. The routed slice holds 52.8% of its core on this outline.
 The top's grid is a mesh on M8 and M9 fed from bumps. It reaches the slices'
 M6 supply pins and the PHY's M7 pins through via stacks. The static drop of
 3% per rail is shared out between the levels because their drops add. The
-budget refers to the 0.63 V supply of the slow corner and is given in the
-following table.
+budget is a share of the nominal 0.7 V supply, at which sign-off reports the
+drop, and the slow corner's 10% supply reduction lies outside it. The shares
+are given in the following table.
 
 ===================  =========  =========
 Part                 Share      Drop
 ===================  =========  =========
-inside a slice       1.0%       6.3 mV
-top grid             2.0%       12.6 mV
-total per rail       3.0%       18.9 mV
-at the PHY's pins    1.5%       9.45 mV
+inside a slice       1.0%       7.0 mV
+top grid             2.0%       14.0 mV
+total per rail       3.0%       21.0 mV
+at the PHY's pins    1.5%       10.5 mV
 ===================  =========  =========
 
-For the IR analysis every SRAM macro draws 1.5 mW (12 mW per slice and 15 mW
-at the top) and the PHY 35 mW.
+The drop is judged at the power of full traffic (section 11.1). For the IR
+analysis every SRAM macro draws 1.5 mW (12 mW per slice and 15 mW at the
+top) on top of its Liberty power, and the PHY 35 mW.
 
-The PHY draws 35 mW / 0.63 V = 56 mA from each rail over its 5,760 um²
+The PHY draws 35 mW / 0.7 V = 50 mA from each rail over its 5,760 um²
 footprint, about four times the power density of the rest of the die. A
 uniform mesh cannot hold its pins within 1.5%, so the PHY gets its own supply.
 Bumps of both rails are placed over its footprint at 25 um pitch or closer,
 M8 and M9 over it are given to its two rails, and via arrays connect them to
 its M7 pins. The path is worked out as follows.
 
-* The drop allowed from the bumps to the PHY pins is 9.45 mV, so the
-  resistance of each rail's path must stay below 9.45 mV / 56 mA = 0.17 ohm.
+* The drop allowed from the bumps to the PHY pins is 10.5 mV, so the
+  resistance of each rail's path must stay below 10.5 mV / 50 mA = 0.21 ohm.
 * The PHY's supply pins stand at a 20 um pitch, so each rail gets one bump
   over every pin of its own, six for each rail in a row along the footprint
   (VDD at 31 um and VSS at 17 um above the die edge). Each site then carries
-  about 9.3 mA and its path may have 1.0 ohm.
+  about 8.3 mA and its path may have 1.26 ohm.
 * The platform's RC table gives 6.3 ohm per V8 cut and 8.2 ohm per V7 cut.
   To keep the via stack within a third of the path, each site needs at least
-  44 cuts on V8 and on V7 (14.5 ohm / 44 = 0.33 ohm). The other 0.67 ohm is
-  left for the bump and the M9 and M8 straps.
+  35 cuts on V8 and on V7 (14.5 ohm / 35 = 0.41 ohm). The grid gives each
+  site 44, which leaves the bump and the M9 and M8 straps 0.93 ohm.
 * M9 runs at a 20 um pitch lined up over the PHY's pins, and M8 carries only
   power, in 0.96 um straps at a 4 um pitch, so a strap of each rail crosses
   every PHY pin next to the height at which the analysis feeds its current.

@@ -83,6 +83,8 @@ module dbf_slice #(
 
   logic        frame_start;
   logic        frame_set;
+  logic [5:0]  slot_lookup;
+  logic        slot_used;
   logic        slot_read_enable;
   logic [5:0]  slot_read_slot;
   logic [47:0] slot_data;
@@ -97,6 +99,8 @@ module dbf_slice #(
     .bc_set      (bc_set_q),
     .frame_start (frame_start),
     .frame_set   (frame_set),
+    .lookup_slot (slot_lookup),
+    .lookup_used (slot_used),
     .read_enable (slot_read_enable),
     .read_slot   (slot_read_slot),
     .read_data   (slot_data)
@@ -117,8 +121,11 @@ module dbf_slice #(
   dbf_weight_mac u_mac (
     .clk              (clk),
     .rst_n            (rst_slice_n),
+    .scan_en          (scan_en),
     .frame_start      (frame_start),
     .frame_set        (frame_set),
+    .slot_lookup      (slot_lookup),
+    .slot_used        (slot_used),
     .slot_read_enable (slot_read_enable),
     .slot_read_slot   (slot_read_slot),
     .slot_data        (slot_data),
@@ -240,6 +247,7 @@ module dbf_slice #(
   dbf_slice_out u_out (
     .clk            (clk),
     .rst_n          (rst_slice_n),
+    .scan_en        (scan_en),
     .sample_valid   (sample_valid),
     .sample_first   (sample_first),
     .sample_tag     (sample_tag),

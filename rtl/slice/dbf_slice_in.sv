@@ -50,6 +50,10 @@ module dbf_slice_in (
   end
 
   // Data
+  // The port registers reload in every cycle. A gate here would take its
+  // enable straight from bc_valid or cfg_valid, and sit about 90 ps ahead of
+  // its registers in the tree, which left 8.9 ps of enable setup at SS in a
+  // trial layout.
   always_ff @(posedge clk) begin
     bc_data_q   <= bc_data;
     bc_set_q    <= bc_set;

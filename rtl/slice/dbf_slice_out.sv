@@ -5,6 +5,7 @@
 module dbf_slice_out (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               sample_valid,
   input  logic               sample_first,
@@ -35,15 +36,35 @@ module dbf_slice_out (
       out_set    <= 1'b0;
       out_live   <= 1'b0;
       cfg_rvalid <= 1'b0;
-      cfg_rdata  <= 24'd0;
     end else begin
       out_data   <= live ? {sample_im, sample_re} : 32'd0;
       out_first  <= sample_valid & sample_first;
       out_set    <= sample_valid & sample_tag[1];
       out_live   <= live;
       cfg_rvalid <= response_valid;
-      cfg_rdata  <= response_valid ? response_data : 24'd0;
     end
+  end
+
+  // Read data
+  // Loads with a response and clears in the cycle after it, so it holds zero
+  // between accesses. The gate stays open during reset so that it clears.
+  logic rdata_clock;
+  logic rdata_load;
+
+  assign rdata_load = response_valid | cfg_rvalid | ~rst_n;
+
+  dbf_clock_gate u_rdata_gate (
+    .clk     (clk),
+    .en      (rdata_load),
+    .test_en (scan_en),
+    .gclk    (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock) begin
+    if (!rst_n)
+      cfg_rdata <= 24'd0;
+    else
+      cfg_rdata <= response_valid ? response_data : 24'd0;
   end
 
 endmodule

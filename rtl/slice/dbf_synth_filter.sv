@@ -225,6 +225,7 @@ module dbf_synth_filter #(
   );
 
   // Read registers
+  // The banks alternate, so each word register loads in every other cycle.
   logic [1:0]               history_read_done;
   logic [HISTORY_WIDTH-1:0] history_word [2];
 
@@ -235,15 +236,25 @@ module dbf_synth_filter #(
       history_read_done <= history_read_hit;
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (history_read_done[bank]) begin
-        if (stage_zero[1])
-          history_word[bank] <= '0;
-        else
-          history_word[bank] <= history_rdata[bank][HISTORY_WIDTH-1:0];
-      end
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic                     word_clock;
+    logic [HISTORY_WIDTH-1:0] word;
+
+    dbf_clock_gate u_word_gate (
+      .clk     (clk),
+      .en      (history_read_done[bank]),
+      .test_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      if (stage_zero[1])
+        word <= '0;
+      else
+        word <= history_rdata[bank][HISTORY_WIDTH-1:0];
     end
+
+    assign history_word[bank] = word;
   end
 
   // Write-back
@@ -264,6 +275,7 @@ module dbf_synth_filter #(
   // --------------------------------------------------------------------------
 
   logic        coef_read_hit;
+  logic        coef_read;
   logic        coef_ce;
   logic        coef_we;
   logic [6:0]  coef_addr;
@@ -274,8 +286,13 @@ module dbf_synth_filter #(
   assign coef_read_hit = read_valid & ~read_index[0];
   assign cfg_coef_free = ~coef_read_hit;
 
+  // A muted pair is read from the history only, because its output is zero
+  // whatever the coefficients. The configuration side still waits for the
+  // odd cycle, so its timing does not depend on the mute.
+  assign coef_read = coef_read_hit & read_tag[0];
+
   // Request mux
-  assign coef_ce   = coef_read_hit | cfg_coef_req;
+  assign coef_ce   = coef_read | cfg_coef_req;
   assign coef_we   = cfg_coef_req & cfg_coef_we;
   assign coef_addr = cfg_coef_req ? {~filter_set, cfg_coef_branch} : {filter_set, branch};
 
@@ -303,14 +320,23 @@ module dbf_synth_filter #(
       coef_read_done <= 1'b0;
       cfg_read_done  <= 1'b0;
     end else begin
-      coef_read_done <= coef_read_hit;
+      coef_read_done <= coef_read;
       cfg_read_done  <= cfg_coef_req & ~cfg_coef_we;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (coef_read_done)
-      coef_word <= coef_rdata[COEF_WIDTH-1:0];
+  // Loads once for each pair, in every other cycle
+  logic coef_clock;
+
+  dbf_clock_gate u_coef_gate (
+    .clk     (clk),
+    .en      (coef_read_done),
+    .test_en (scan_en),
+    .gclk    (coef_clock)
+  );
+
+  always_ff @(posedge coef_clock) begin
+    coef_word <= coef_rdata[COEF_WIDTH-1:0];
   end
 
   // The configuration copy loads only on its own reads.

@@ -5,10 +5,13 @@
 module dbf_weight_mac (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // Slot buffer
   input  logic               frame_start,
   input  logic               frame_set,
+  output logic [5:0]         slot_lookup,
+  input  logic               slot_used,
   output logic               slot_read_enable,
   output logic [5:0]         slot_read_slot,
   input  logic [47:0]        slot_data,
@@ -35,8 +38,11 @@ module dbf_weight_mac (
 
   logic       running;
   logic [8:0] cycle;
+  logic [8:0] cycle_next;
   logic       mac_set;
   logic       live;
+
+  assign cycle_next = frame_start ? 9'd0 : cycle + 9'(running);
 
   // A new frame period starts with every broadcast frame. The frame taken
   // here is the one that filled the other half during the last period.
@@ -46,15 +52,15 @@ module dbf_weight_mac (
       cycle   <= 9'd0;
       mac_set <= 1'b0;
       live    <= 1'b0;
-    end else if (frame_start) begin
-      running <= 1'b1;
-      cycle   <= 9'd0;
-      if (frame_set != mac_set) begin
-        mac_set <= frame_set;
-        live    <= 1'b1;
+    end else begin
+      cycle <= cycle_next;
+      if (frame_start) begin
+        running <= 1'b1;
+        if (frame_set != mac_set) begin
+          mac_set <= frame_set;
+          live    <= 1'b1;
+        end
       end
-    end else if (running) begin
-      cycle <= cycle + 9'd1;
     end
   end
 
@@ -65,8 +71,24 @@ module dbf_weight_mac (
   assign element = {cycle[8:7], cycle[0]};
   assign slot    = {cycle[1], cycle[2], cycle[3], cycle[4], cycle[5], cycle[6]};
 
-  // One slot-buffer read serves both elements of a pair.
-  assign slot_read_enable = running & ~cycle[0];
+  // Slot flag of the next cycle
+  logic used;
+
+  assign slot_lookup = {cycle_next[1], cycle_next[2], cycle_next[3],
+                        cycle_next[4], cycle_next[5], cycle_next[6]};
+
+  always_ff @(posedge clk) begin
+    used <= slot_used;
+  end
+
+  // Reads
+  // A muted sample or a slot that is zero in both layers gives a zero
+  // result whatever the weight, so neither its weight nor its slot word is
+  // read. One slot-buffer read serves both elements of a pair.
+  logic mac_read;
+
+  assign mac_read         = running & live & used;
+  assign slot_read_enable = mac_read & ~cycle[0];
   assign slot_read_slot   = slot;
 
   // --------------------------------------------------------------------------
@@ -92,7 +114,7 @@ module dbf_weight_mac (
   // reading in this cycle, so the two never meet on one bank.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      mac_hit[bank]   = running && (mac_bank == 2'(bank));
+      mac_hit[bank]   = mac_read && (mac_bank == 2'(bank));
       cfg_hit[bank]   = cfg_weight_req && (cfg_bank == 2'(bank));
       bank_ce[bank]   = mac_hit[bank] | cfg_hit[bank];
       bank_we[bank]   = cfg_hit[bank] & cfg_weight_we;
@@ -152,6 +174,9 @@ module dbf_weight_mac (
   );
 
   // Read registers
+  // Each loads only after a read of its bank. The active set's two banks
+  // are read in half of the cycles each, the shadow set's only by the
+  // configuration side.
   logic [3:0]  bank_read_done;
   logic [47:0] bank_word [4];
 
@@ -162,11 +187,22 @@ module dbf_weight_mac (
       bank_read_done <= bank_ce & ~bank_we;
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (bank_read_done[bank])
-        bank_word[bank] <= bank_rdata[bank][47:0];
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic        word_clock;
+    logic [47:0] word;
+
+    dbf_clock_gate u_word_gate (
+      .clk     (clk),
+      .en      (bank_read_done[bank]),
+      .test_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      word <= bank_rdata[bank][47:0];
     end
+
+    assign bank_word[bank] = word;
   end
 
   // Configuration read-back
@@ -184,12 +220,16 @@ module dbf_weight_mac (
   // --------------------------------------------------------------------------
 
   // Stage n of these holds the sample that was at the banks n cycles ago.
+  // stage_used marks the samples whose weight was read, stage_read the
+  // cycles that read the slot buffer.
   localparam int DEPTH = 7;
 
   logic       stage_valid [1:DEPTH];
   logic       stage_first [1:DEPTH];
   logic [1:0] stage_tag   [1:DEPTH];
   logic [1:0] stage_bank  [1:DEPTH];
+  logic       stage_used  [1:DEPTH];
+  logic       stage_read  [1:2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,18 +238,25 @@ module dbf_weight_mac (
         stage_first[stage] <= 1'b0;
         stage_tag[stage]   <= 2'b00;
         stage_bank[stage]  <= 2'b00;
+        stage_used[stage]  <= 1'b0;
       end
+      stage_read[1] <= 1'b0;
+      stage_read[2] <= 1'b0;
     end else begin
       stage_valid[1] <= running;
       stage_first[1] <= running && (cycle == 9'd0);
       stage_tag[1]   <= {mac_set, live};
       stage_bank[1]  <= mac_bank;
+      stage_used[1]  <= mac_read;
       for (int stage = 2; stage <= DEPTH; stage++) begin
         stage_valid[stage] <= stage_valid[stage-1];
         stage_first[stage] <= stage_first[stage-1];
         stage_tag[stage]   <= stage_tag[stage-1];
         stage_bank[stage]  <= stage_bank[stage-1];
+        stage_used[stage]  <= stage_used[stage-1];
       end
+      stage_read[1] <= slot_read_enable;
+      stage_read[2] <= stage_read[1];
     end
   end
 
@@ -217,12 +264,53 @@ module dbf_weight_mac (
   // Arithmetic
   // --------------------------------------------------------------------------
 
+  // Each stage loads only with a sample whose weight was read. The others
+  // keep stale words, and the result of such a sample is forced to zero.
+  logic weight_clock;
+  logic sample_clock;
+  logic product_clock;
+  logic layer_clock;
+
+  dbf_clock_gate u_weight_gate (
+    .clk     (clk),
+    .en      (stage_used[2]),
+    .test_en (scan_en),
+    .gclk    (weight_clock)
+  );
+
+  // The sample operand loads once for each slot-buffer read and serves both
+  // elements of the pair.
+  dbf_clock_gate u_sample_gate (
+    .clk     (clk),
+    .en      (stage_read[2]),
+    .test_en (scan_en),
+    .gclk    (sample_clock)
+  );
+
+  // Both register stages of the multipliers share one gate.
+  dbf_clock_gate u_product_gate (
+    .clk     (clk),
+    .en      (stage_used[3] | stage_used[4]),
+    .test_en (scan_en),
+    .gclk    (product_clock)
+  );
+
+  dbf_clock_gate u_layer_gate (
+    .clk     (clk),
+    .en      (stage_used[5]),
+    .test_en (scan_en),
+    .gclk    (layer_clock)
+  );
+
   // Operands
   logic [47:0] weight_op;
   logic [47:0] sample_op;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge weight_clock) begin
     weight_op <= bank_word[stage_bank[2]];
+  end
+
+  always_ff @(posedge sample_clock) begin
     sample_op <= slot_data;
   end
 
@@ -251,7 +339,7 @@ module dbf_weight_mac (
       .B_WIDTH (12),
       .CHUNK   (4)
     ) u_mult (
-      .clk     (clk),
+      .clk     (product_clock),
       .a       (weight_part[index]),
       .b       (sample_part[index]),
       .product (product[index])
@@ -262,7 +350,7 @@ module dbf_weight_mac (
   logic signed [24:0] layer_re [2];
   logic signed [24:0] layer_im [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge layer_clock) begin
     for (int layer = 0; layer < 2; layer++) begin
       layer_re[layer] <= 25'(product[4*layer+0]) - 25'(product[4*layer+1]);
       layer_im[layer] <= 25'(product[4*layer+2]) + 25'(product[4*layer+3]);
@@ -270,6 +358,8 @@ module dbf_weight_mac (
   end
 
   // Round and mute
+  // A skipped sample is zero in both layers or muted, and its result would
+  // be zero.
   logic signed [25:0] sum_re;
   logic signed [25:0] sum_im;
 
@@ -277,7 +367,7 @@ module dbf_weight_mac (
   assign sum_im = 26'(layer_im[0]) + 26'(layer_im[1]) + 26'sd128;
 
   always_ff @(posedge clk) begin
-    if (stage_tag[6][0]) begin
+    if (stage_used[6]) begin
       mac_re <= sum_re[25:8];
       mac_im <= sum_im[25:8];
     end else begin

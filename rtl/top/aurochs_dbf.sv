@@ -62,7 +62,7 @@ module aurochs_dbf (
   logic         dropped;
 
   // Broadcast
-  logic         rd_valid;
+  logic [1:0]   rd_valid;
   logic         rd_half;
   logic         rd_slot_high;
   logic [7:0]   rd_addr;
@@ -153,6 +153,7 @@ module aurochs_dbf (
   dbf_carrier_in u_carrier_in (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .cin_valid      (cin_valid),
     .cin_ready      (cin_ready),
     .cin_data       (cin_data),
@@ -183,6 +184,7 @@ module aurochs_dbf (
     .clk          (clk),
     .rst_n        (rst_sync_n),
     .rst_raw_n    (rst_n),
+    .scan_en      (scan_en),
     .set          (set),
     .lookup_valid (lookup_valid),
     .lookup_word  (lookup_word),
@@ -218,6 +220,7 @@ module aurochs_dbf (
   dbf_broadcast u_broadcast (
     .clk            (clk),
     .rst_n          (rst_sync_n),
+    .scan_en        (scan_en),
     .half_full      (half_full),
     .half_set       (half_set),
     .half_occupancy (half_occupancy),
@@ -245,6 +248,7 @@ module aurochs_dbf (
   dbf_ahb_slave u_ahb_slave (
     .hclk          (hclk),
     .hrst_n        (hrst_sync_n),
+    .scan_en       (scan_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -266,6 +270,7 @@ module aurochs_dbf (
   );
 
   dbf_crossing u_crossing (
+    .scan_en      (scan_en),
     .hclk         (hclk),
     .hrst_n       (hrst_sync_n),
     .launch       (launch),
@@ -292,6 +297,7 @@ module aurochs_dbf (
   dbf_config u_config (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .scan_en         (scan_en),
     .hclk_ready      (hclk_ready),
     .cmd_valid       (cmd_valid),
     .cmd_addr        (cmd_addr),
@@ -331,6 +337,7 @@ module aurochs_dbf (
   dbf_status u_status (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .scan_en         (scan_en),
     .phy_lock        (phy_lock),
     .underflow       (underflow),
     .dropped         (dropped),

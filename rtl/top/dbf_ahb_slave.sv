@@ -5,6 +5,7 @@
 module dbf_ahb_slave (
   input  logic        hclk,
   input  logic        hrst_n,
+  input  logic        scan_en,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -87,14 +88,10 @@ module dbf_ahb_slave (
       ahb_hresp     <= 1'b0;
       ahb_hrdata    <= '0;
       scratch_write <= 1'b0;
-      scratch       <= '0;
       launch        <= 1'b0;
     end else begin
       launch        <= 1'b0;
       scratch_write <= 1'b0;
-      if (scratch_write)
-        scratch <= ahb_hwdata;
-
       case (state)
         ERROR1: begin
           state         <= ERROR2;
@@ -141,14 +138,49 @@ module dbf_ahb_slave (
     end
   end
 
+  // SCRATCH
+  // The gate is open during reset to clear the register.
+  logic scratch_clock;
+
+  dbf_clock_gate u_scratch_gate (
+    .clk     (hclk),
+    .en      (scratch_write || !hrst_n),
+    .test_en (scan_en),
+    .gclk    (scratch_clock)
+  );
+
+  always_ff @(posedge scratch_clock) begin
+    if (!hrst_n)
+      scratch <= '0;
+    else
+      scratch <= ahb_hwdata;
+  end
+
   // Request held for the crossing
-  always_ff @(posedge hclk) begin
-    if (transfer)
-      launch_addr <= addr[15:2];
-    if (transfer)
-      launch_write <= ahb_hwrite;
-    if (state == LAUNCH)
-      launch_wdata <= launch_write ? ahb_hwdata : 32'b0;
+  logic address_clock;
+  logic wdata_clock;
+
+  dbf_clock_gate u_address_gate (
+    .clk     (hclk),
+    .en      (transfer),
+    .test_en (scan_en),
+    .gclk    (address_clock)
+  );
+
+  dbf_clock_gate u_wdata_gate (
+    .clk     (hclk),
+    .en      (state == LAUNCH),
+    .test_en (scan_en),
+    .gclk    (wdata_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    launch_addr  <= addr[15:2];
+    launch_write <= ahb_hwrite;
+  end
+
+  always_ff @(posedge wdata_clock) begin
+    launch_wdata <= launch_write ? ahb_hwdata : 32'b0;
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module dbf_broadcast (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Corner-turn halves
   input  logic [1:0]   half_full,
@@ -13,8 +14,8 @@ module dbf_broadcast (
   output logic         free_valid,
   output logic         free_half,
 
-  // Corner-turn read port
-  output logic         rd_valid,
+  // Corner-turn read port, one read valid for each layer
+  output logic [1:0]   rd_valid,
   output logic         rd_half,
   output logic         rd_slot_high,
   output logic [7:0]   rd_addr,
@@ -46,7 +47,6 @@ module dbf_broadcast (
   logic        rq_first;
   logic        rq_set;
   logic        rq_odd_frame;
-  logic [1:0]  rq_occupied;
   logic        d1_bus_valid;
   logic        d1_first;
   logic        d1_set;
@@ -117,28 +117,40 @@ module dbf_broadcast (
   end
 
   // Read request
-
+  // A slot and layer whose occupancy bit is clear is not read, because its
+  // sample is forced to zero. The read valid then also marks the sample.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_valid     <= 1'b0;
+      rd_valid     <= 2'b0;
       rq_bus_valid <= 1'b0;
       rq_first     <= 1'b0;
-      rq_occupied  <= 2'b0;
     end else begin
-      rd_valid       <= take && (cycle < 9'd64);
-      rq_bus_valid   <= cycle < 9'd64;
-      rq_first       <= cycle == 9'd0;
-      rq_occupied[0] <= take && (half ? slot_occupied[1][0] : slot_occupied[0][0]);
-      rq_occupied[1] <= take && (half ? slot_occupied[1][1] : slot_occupied[0][1]);
+      rd_valid[0]  <= take && (cycle < 9'd64) && (half ? slot_occupied[1][0] : slot_occupied[0][0]);
+      rd_valid[1]  <= take && (cycle < 9'd64) && (half ? slot_occupied[1][1] : slot_occupied[0][1]);
+      rq_bus_valid <= cycle < 9'd64;
+      rq_first     <= cycle == 9'd0;
     end
   end
 
   always_ff @(posedge clk) begin
+    rq_set       <= block_set;
+    rq_odd_frame <= frame[0];
+  end
+
+  // Read address, slot cycles only
+  logic request_clock;
+
+  dbf_clock_gate u_request_gate (
+    .clk     (clk),
+    .en      (cycle < 9'd64),
+    .test_en (scan_en),
+    .gclk    (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     rd_half      <= half;
     rd_slot_high <= cycle[5];
     rd_addr      <= {cycle[4:0], frame[3:1]};
-    rq_set       <= block_set;
-    rq_odd_frame <= frame[0];
   end
 
   // Align with the captured read data
@@ -153,7 +165,7 @@ module dbf_broadcast (
     end else begin
       d1_bus_valid <= rq_bus_valid;
       d1_first     <= rq_first;
-      d1_occupied  <= rq_occupied;
+      d1_occupied  <= rd_valid;
       d2_bus_valid <= d1_bus_valid;
       d2_first     <= d1_first;
       d2_occupied  <= d1_occupied;
@@ -192,7 +204,19 @@ module dbf_broadcast (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Bus data, loaded only with bus valid
+  // Between frames the bus holds its last slot, which the slices ignore
+  // while bc_valid is low.
+  logic bus_clock;
+
+  dbf_clock_gate u_bus_gate (
+    .clk     (clk),
+    .en      (d2_bus_valid),
+    .test_en (scan_en),
+    .gclk    (bus_clock)
+  );
+
+  always_ff @(posedge bus_clock) begin
     bc1_data <= {sample1, sample0};
   end
 
@@ -200,6 +224,8 @@ module dbf_broadcast (
   // One register set per slice, placed toward its slice to split the
   // 300 um run to the far slice.
   for (genvar slice = 0; slice < 4; slice++) begin : g_stage2
+    logic slice_clock;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bc_valid[slice] <= 1'b0;
@@ -212,7 +238,14 @@ module dbf_broadcast (
       end
     end
 
-    always_ff @(posedge clk) begin
+    dbf_clock_gate u_slice_gate (
+      .clk     (clk),
+      .en      (bc1_valid),
+      .test_en (scan_en),
+      .gclk    (slice_clock)
+    );
+
+    always_ff @(posedge slice_clock) begin
       bc_data[slice] <= bc1_data;
     end
   end

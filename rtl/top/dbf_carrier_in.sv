@@ -5,6 +5,7 @@
 module dbf_carrier_in (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Carrier stream
   input  logic         cin_valid,
@@ -73,6 +74,7 @@ module dbf_carrier_in (
   beat_t       rd_beat;
   logic        mr_valid;
   beat_t       mr_beat;
+  logic        half_clear;
 
   logic [11:0] record;
   logic        record_valid;
@@ -89,6 +91,9 @@ module dbf_carrier_in (
   logic [6:0]  vd_position;
 
   // Port registers
+  // The beat register reloads in every cycle. A gate here would take its
+  // enable straight from cin_valid, and the skid buffer takes the beat only
+  // with port_valid anyway.
   always_ff @(posedge clk) begin
     if (!rst_n)
       port_valid <= 1'b0;
@@ -122,9 +127,20 @@ module dbf_carrier_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_valid)
-      fifo[fifo_write] <= port_beat;
+  // Skid buffer entries
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clock;
+
+    dbf_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (port_valid && (fifo_write == 2'(entry))),
+      .test_en (scan_en),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      fifo[entry] <= port_beat;
+    end
   end
 
   // Block start and pop
@@ -158,10 +174,34 @@ module dbf_carrier_in (
   always_ff @(posedge clk) begin
     if (start)
       half_set[half] <= set ^ switch_request;
-    if (start)
-      half_occupancy[half] <= '0;
-    if (vd_write)
-      half_occupancy[half][vd_position] <= 1'b1;
+  end
+
+  // The occupancy clears one cycle after the start, so that a register
+  // drives its gate enable. The first write of the block comes three cycles
+  // after the clear.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      half_clear <= 1'b0;
+    else
+      half_clear <= start;
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_occupancy
+    logic occupancy_clock;
+
+    dbf_clock_gate u_occupancy_gate (
+      .clk     (clk),
+      .en      ((half_clear || vd_write) && (half == 1'(index))),
+      .test_en (scan_en),
+      .gclk    (occupancy_clock)
+    );
+
+    always_ff @(posedge occupancy_clock) begin
+      if (half_clear)
+        half_occupancy[index] <= '0;
+      else
+        half_occupancy[index][vd_position] <= 1'b1;
+    end
   end
 
   // Lookup pipeline
@@ -177,13 +217,53 @@ module dbf_carrier_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Beat stages, each clocked with the valid of the stage before
+  // The lookup enable is the pop without the drain term of the start, which
+  // keeps it two gates deep. It is low while a new block waits for its half
+  // to be freed, and may be high in the few cycles of a drain.
+  logic lookup_load;
+  logic lookup_clock;
+  logic read_clock;
+  logic merge_clock;
+
+  assign lookup_load = head_valid && !resync && (block_open || !half_full[half]);
+
+  dbf_clock_gate u_lookup_gate (
+    .clk     (clk),
+    .en      (lookup_load),
+    .test_en (scan_en),
+    .gclk    (lookup_clock)
+  );
+
+  dbf_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (lk_valid),
+    .test_en (scan_en),
+    .gclk    (read_clock)
+  );
+
+  dbf_clock_gate u_merge_gate (
+    .clk     (clk),
+    .en      (rd_valid),
+    .test_en (scan_en),
+    .gclk    (merge_clock)
+  );
+
+  always_ff @(posedge lookup_clock) begin
     lk_beat <= head;
+  end
+
+  always_ff @(posedge read_clock) begin
     rd_beat <= lk_beat;
+  end
+
+  always_ff @(posedge merge_clock) begin
     mr_beat <= rd_beat;
   end
 
-  assign lookup_valid = lk_valid;
+  // The map is read only once a switch-over has made its records valid,
+  // because every beat before that is discarded whatever its record.
+  assign lookup_valid = lk_valid && map_enabled;
   assign lookup_word  = lk_beat.carrier[6:1];
 
   // Validation
@@ -209,7 +289,17 @@ module dbf_carrier_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Write stage
+  logic write_clock;
+
+  dbf_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (mr_valid),
+    .test_en (scan_en),
+    .gclk    (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     wr_bank     <= {half, record_layer, slot_sum[5]};
     wr_addr     <= {slot_sum[4:0], mr_beat.pair};
     wr_data     <= mr_beat.data;

@@ -5,6 +5,7 @@
 module dbf_config (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hclk_ready,
 
   // Requests from the crossing
@@ -157,9 +158,20 @@ module dbf_config (
       rvalid_q <= cfg_rvalid;
   end
 
-  always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 4; slice++)
+  // Return data, only while the slice has an access outstanding
+  for (genvar slice = 0; slice < 4; slice++) begin : g_return
+    logic return_clock;
+
+    dbf_clock_gate u_return_gate (
+      .clk     (clk),
+      .en      (waiting[slice]),
+      .test_en (scan_en),
+      .gclk    (return_clock)
+    );
+
+    always_ff @(posedge return_clock) begin
       rdata_q[slice] <= cfg_rdata[slice];
+    end
   end
 
   assign slice_answer = rdata_q[answer_slice];
@@ -244,9 +256,19 @@ module dbf_config (
   end
 
   // Answer data
-  // The answer registers load every cycle, and the crossing takes them only
-  // with ans_valid, which rises at the same edge as the value it carries.
-  always_ff @(posedge clk) begin
+  // The crossing takes the answer only with ans_valid, which rises at the
+  // same edge as the value it carries. The answer therefore loads only while
+  // a request waits or an access runs.
+  logic answer_clock;
+
+  dbf_clock_gate u_answer_gate (
+    .clk     (clk),
+    .en      (cmd_valid || state != IDLE),
+    .test_en (scan_en),
+    .gclk    (answer_clock)
+  );
+
+  always_ff @(posedge answer_clock) begin
     if (state == IDLE) begin
       ans_err   <= immediate_err;
       ans_rdata <= immediate_rdata;
@@ -266,24 +288,41 @@ module dbf_config (
   end
 
   // Held request fields
-  always_ff @(posedge clk) begin
-    if (cmd_take) begin
-      map_write    <= cmd_write;
-      map_carrier  <= word[6:0];
-      map_record   <= cmd_wdata[11:0];
-      answer_slice <= 2'(window - 3'd1);
-      answer_coef  <= is_coef;
-      answer_write <= cmd_write;
-      held_addr    <= slice_addr;
-      held_wdata   <= slice_wdata;
-    end
+  logic held_clock;
+
+  dbf_clock_gate u_held_gate (
+    .clk     (clk),
+    .en      (cmd_take),
+    .test_en (scan_en),
+    .gclk    (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    map_write    <= cmd_write;
+    map_carrier  <= word[6:0];
+    map_record   <= cmd_wdata[11:0];
+    answer_slice <= 2'(window - 3'd1);
+    answer_coef  <= is_coef;
+    answer_write <= cmd_write;
+    held_addr    <= slice_addr;
+    held_wdata   <= slice_wdata;
   end
 
   // Slice request copies
   // Every slice gets its own copy of the request, one cycle behind the held
-  // fields, so the long runs to the slices start at plain registers.
-  always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 4; slice++) begin
+  // fields, so the long runs to the slices start at plain registers. A copy
+  // loads only with the issue that raises its cfg_valid.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_request
+    logic request_clock;
+
+    dbf_clock_gate u_request_gate (
+      .clk     (clk),
+      .en      (issue[slice]),
+      .test_en (scan_en),
+      .gclk    (request_clock)
+    );
+
+    always_ff @(posedge request_clock) begin
       cfg_write[slice] <= answer_write;
       cfg_addr[slice]  <= held_addr;
       cfg_wdata[slice] <= held_wdata;

@@ -15,8 +15,8 @@ module dbf_corner_turn (
   input  logic [7:0]  wr_addr,
   input  logic [47:0] wr_data,
 
-  // Broadcast read port
-  input  logic        rd_valid,
+  // Broadcast read port, one read valid for each layer
+  input  logic [1:0]  rd_valid,
   input  logic        rd_half,
   input  logic        rd_slot_high,
   input  logic [7:0]  rd_addr,
@@ -42,7 +42,7 @@ module dbf_corner_turn (
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       wr_hit[bank]    = wr_valid && (wr_bank == 3'(bank));
-      rd_hit[bank]    = rd_valid && (rd_half == bank[2]) && (rd_slot_high == bank[0]);
+      rd_hit[bank]    = rd_valid[bank[1]] && (rd_half == bank[2]) && (rd_slot_high == bank[0]);
       bank_ce[bank]   = wr_hit[bank] || rd_hit[bank];
       bank_we[bank]   = wr_hit[bank];
       bank_addr[bank] = wr_hit[bank] ? wr_addr : rd_addr;
@@ -89,7 +89,7 @@ module dbf_corner_turn (
 
   // One requester per bank
   always @(posedge clk) begin
-    if (rst_raw_n && wr_valid && rd_valid)
+    if (rst_raw_n && wr_valid && (rd_valid != 2'b00))
       assert ((wr_hit & rd_hit) == 8'b0);
   end
 

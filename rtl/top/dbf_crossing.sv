@@ -3,6 +3,8 @@
 // ============================================================================
 
 module dbf_crossing (
+  input  logic        scan_en,
+
   // hclk side
   input  logic        hclk,
   input  logic        hrst_n,
@@ -86,12 +88,19 @@ module dbf_crossing (
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (launch) begin
-      req_addr  <= launch_addr;
-      req_write <= launch_write;
-      req_wdata <= launch_wdata;
-    end
+  logic request_clock;
+
+  dbf_clock_gate u_request_gate (
+    .clk     (hclk),
+    .en      (launch),
+    .test_en (scan_en),
+    .gclk    (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    req_addr  <= launch_addr;
+    req_write <= launch_write;
+    req_wdata <= launch_wdata;
   end
 
   // hclk side response
@@ -112,11 +121,18 @@ module dbf_crossing (
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (ans_toggle_sync != ans_toggle_seen) begin
-      reply_rdata <= ans_rdata_held;
-      reply_err   <= ans_err_held;
-    end
+  logic reply_clock;
+
+  dbf_clock_gate u_reply_gate (
+    .clk     (hclk),
+    .en      (ans_toggle_sync != ans_toggle_seen),
+    .test_en (scan_en),
+    .gclk    (reply_clock)
+  );
+
+  always_ff @(posedge reply_clock) begin
+    reply_rdata <= ans_rdata_held;
+    reply_err   <= ans_err_held;
   end
 
   // clk side request
@@ -140,13 +156,20 @@ module dbf_crossing (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (req_toggle_sync != req_toggle_seen) begin
-      cmd_addr  <= req_addr;
-      cmd_write <= req_write;
-      cmd_wdata <= req_wdata;
-      cmd_seq   <= req_seq;
-    end
+  logic command_clock;
+
+  dbf_clock_gate u_command_gate (
+    .clk     (clk),
+    .en      (req_toggle_sync != req_toggle_seen),
+    .test_en (scan_en),
+    .gclk    (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    cmd_addr  <= req_addr;
+    cmd_write <= req_write;
+    cmd_wdata <= req_wdata;
+    cmd_seq   <= req_seq;
   end
 
   // clk side response
@@ -157,12 +180,19 @@ module dbf_crossing (
       ans_toggle <= ~ans_toggle;
   end
 
-  always_ff @(posedge clk) begin
-    if (ans_valid) begin
-      ans_rdata_held <= ans_rdata;
-      ans_err_held   <= ans_err;
-      ans_seq        <= cmd_seq;
-    end
+  logic answer_clock;
+
+  dbf_clock_gate u_answer_gate (
+    .clk     (clk),
+    .en      (ans_valid),
+    .test_en (scan_en),
+    .gclk    (answer_clock)
+  );
+
+  always_ff @(posedge answer_clock) begin
+    ans_rdata_held <= ans_rdata;
+    ans_err_held   <= ans_err;
+    ans_seq        <= cmd_seq;
   end
 
 endmodule

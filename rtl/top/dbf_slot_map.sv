@@ -8,6 +8,7 @@ module dbf_slot_map (
   // Raw reset, read by the assertions alone. A simulation that starts from
   // random register contents has no defined state before it has been low.
   input  logic        rst_raw_n,
+  input  logic        scan_en,
   input  logic        set,
 
   // Lookup in the active map
@@ -48,6 +49,7 @@ module dbf_slot_map (
   logic [5:0]  map_addr [2];
   logic [27:0] map_wdata;
   logic [27:0] map_rdata [2];
+  logic [1:0]  capture_en;
   logic [23:0] capture [2];
   logic [23:0] shadow_pair;
 
@@ -91,11 +93,27 @@ module dbf_slot_map (
   );
 
   // Read data capture
+  // Each map's capture register is clocked only in the cycle after an
+  // access of its macro, the only cycle in which its output is taken.
   always_ff @(posedge clk) begin
-    capture[0]    <= map_rdata[0][23:0];
-    capture[1]    <= map_rdata[1][23:0];
+    capture_en    <= map_ce;
     lookup_bank   <= set;
     lookup_bank_q <= lookup_bank;
+  end
+
+  for (genvar map = 0; map < 2; map++) begin : g_capture
+    logic capture_clock;
+
+    dbf_clock_gate u_capture_gate (
+      .clk     (clk),
+      .en      (capture_en[map]),
+      .test_en (scan_en),
+      .gclk    (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock) begin
+      capture[map] <= map_rdata[map][23:0];
+    end
   end
 
   assign lookup_pair = capture[lookup_bank_q];
@@ -129,17 +147,38 @@ module dbf_slot_map (
     end
   end
 
+  // Held access
+  logic access_clock;
+  logic answer_clock;
+
+  dbf_clock_gate u_access_gate (
+    .clk     (clk),
+    .en      (state == IDLE && cfg_valid),
+    .test_en (scan_en),
+    .gclk    (access_clock)
+  );
+
+  dbf_clock_gate u_answer_gate (
+    .clk     (clk),
+    .en      (state == MERGE),
+    .test_en (scan_en),
+    .gclk    (answer_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
+    access_write   <= cfg_write;
+    access_carrier <= cfg_carrier;
+    access_record  <= cfg_record;
+  end
+
   always_ff @(posedge clk) begin
-    if (state == IDLE && cfg_valid) begin
-      access_write   <= cfg_write;
-      access_carrier <= cfg_carrier;
-      access_record  <= cfg_record;
-    end
     if (state == READ)
       access_bank <= ~set;
     access_bank_q <= access_bank;
-    if (state == MERGE)
-      cfg_rdata <= access_carrier[0] ? shadow_pair[23:12] : shadow_pair[11:0];
+  end
+
+  always_ff @(posedge answer_clock) begin
+    cfg_rdata <= access_carrier[0] ? shadow_pair[23:12] : shadow_pair[11:0];
   end
 
   // One requester per map

@@ -5,6 +5,7 @@
 module dbf_status (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        phy_lock,
   input  logic        underflow,
   input  logic        dropped,
@@ -50,21 +51,45 @@ module dbf_status (
 
   // Saturating counters
   // The full flags are set on the step to 16'hFFFF, which keeps the
-  // comparison off the increment path.
-  always_ff @(posedge clk) begin
+  // comparison off the increment path. Each counter is clocked only with its
+  // event, and its gate is open during reset to clear it.
+  logic drop_clock;
+  logic underflow_clock;
+
+  dbf_clock_gate u_drop_gate (
+    .clk     (clk),
+    .en      (dropped || !rst_n),
+    .test_en (scan_en),
+    .gclk    (drop_clock)
+  );
+
+  dbf_clock_gate u_underflow_gate (
+    .clk     (clk),
+    .en      (underflow || !rst_n),
+    .test_en (scan_en),
+    .gclk    (underflow_clock)
+  );
+
+  always_ff @(posedge drop_clock) begin
     if (!rst_n) begin
-      drop_count      <= '0;
+      drop_count <= '0;
+      drop_full  <= 1'b0;
+    end else begin
+      if (!drop_full)
+        drop_count <= drop_count + 16'd1;
+      if (drop_count == 16'hFFFE)
+        drop_full <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge underflow_clock) begin
+    if (!rst_n) begin
       underflow_count <= '0;
-      drop_full       <= 1'b0;
       underflow_full  <= 1'b0;
     end else begin
-      if (dropped && !drop_full)
-        drop_count <= drop_count + 16'd1;
-      if (underflow && !underflow_full)
+      if (!underflow_full)
         underflow_count <= underflow_count + 16'd1;
-      if (dropped && drop_count == 16'hFFFE)
-        drop_full <= 1'b1;
-      if (underflow && underflow_count == 16'hFFFE)
+      if (underflow_count == 16'hFFFE)
         underflow_full <= 1'b1;
     end
   end
