@@ -14,23 +14,43 @@ set_dont_use $repair_dont_use
 # Macro clock pins off the tree
 # ----------------------------------------------------------------------------
 
+# Port net that a clock net comes from, through buffers and inverters
+proc clock_root {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return $net }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      return [clock_root [[$inst findITerm A] getNet]]
+    }
+    error "clock net [$net getName] is driven by [$inst getName] ($master), not from a port"
+  }
+  error "clock net [$net getName] has no driver"
+}
+
 # Left on, the tree builder gives the SRAMs a tree of their own that runs well
 # ahead of the registers, so their clock pins join the register tree later.
+# An SRAM whose clock already passes a gate in the netlist stops the stage.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   set pins {}
+  set root NULL
   foreach pin $macro_clock_pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    set root [clock_root [$iterm getNet]]
     lappend pins $iterm
     odb::dbITerm_disconnect $iterm
   }
   if {[llength $pins]} {
-    lappend macro_clocks $inst $pins
+    lappend macro_clocks $inst $pins $root
   }
 }
-puts "macros held off the tree: [expr {[llength $macro_clocks] / 2}]"
+puts "macros held off the tree: [expr {[llength $macro_clocks] / 3}]"
 
 # ----------------------------------------------------------------------------
 # Tree
@@ -48,34 +68,63 @@ clock_tree_synthesis {*}$cts_options
 # Macro clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
-# A leaf is a tree buffer whose output drives register clock pins. Each macro
-# gets a buffer of its own beside its pins, fed from the input of the nearest
-# leaf. Joining the leaf net itself put the macros 170 ps behind the
-# registers, from the long branch on a leaf that already drives 64 pins.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $clock_buffers} { continue }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} { continue }
-  foreach sink [$net getITerms] {
-    if {[[$sink getMTerm] getName] eq "CLK" && [[[$sink getInst] getMaster] isSequential]} {
-      lappend leaves $inst
-      break
+# Nets of a tree, from its root through the tree's buffers. A clock gate
+# ends the walk, so no net behind a gate is returned.
+proc tree_nets {net} {
+  set found [list $net]
+  foreach load [$net getITerms] {
+    if {[[$load getMTerm] getName] ne "A"} { continue }
+    set inst [$load getInst]
+    if {[[$inst getMaster] getName] ni $::clock_buffers} { continue }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend found {*}[tree_nets $output]
     }
   }
-}
-if {![llength $leaves]} {
-  error "no leaf buffer found for the macro clock pins"
+  return $found
 }
 
+# A leaf is a tree buffer whose output drives register clock pins. Only
+# leaves reached from the root without a gate qualify, or the macro would
+# miss every access made while that gate is shut. A buffer that drives clock
+# gates alone is no leaf: the tree builder starts gates early, and an SRAM
+# fed from such a branch ran 68 ps ahead of the registers at the top.
+proc ungated_leaves {root} {
+  set leaves {}
+  foreach net [tree_nets $root] {
+    set driver NULL
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential]
+                && ![string match $::clock_gate_cells [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$driver ne "NULL" && $registers} { lappend leaves $driver }
+  }
+  if {![llength $leaves]} {
+    error "no ungated leaf buffer on [$root getName] for the macro clock pins"
+  }
+  return $leaves
+}
+
+# Each macro gets a buffer of its own beside its pins, fed from the input of
+# the nearest leaf. Joining the leaf net itself put the macros 170 ps behind
+# the registers, from the long branch on a leaf that already drives 64 pins.
 set macro_buffer [[ord::get_db] findMaster $clock_root_buf]
 create_ndr -name macro_clock -width $macro_clock_width -spacing $macro_clock_spacing
 set index 0
-foreach {macro pins} $macro_clocks {
+foreach {macro pins root} $macro_clocks {
+  if {![info exists leaves($root)]} {
+    set leaves($root) [ungated_leaves $root]
+  }
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
   set nearest NULL
   set best inf
-  foreach leaf $leaves {
+  foreach leaf $leaves($root) {
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best} {

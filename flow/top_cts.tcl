@@ -15,24 +15,44 @@ set_dont_use $repair_dont_use
 # SRAM and PHY clock pins off the tree
 # ----------------------------------------------------------------------------
 
+# Port net that a clock net comes from, through buffers and inverters
+proc clock_root {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return $net }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      return [clock_root [[$inst findITerm A] getNet]]
+    }
+    error "clock net [$net getName] is driven by [$inst getName] ($master), not from a port"
+  }
+  error "clock net [$net getName] has no driver"
+}
+
 # The slices stay on the tree, which reads their insertion from the
 # max_clock_tree_path of their views and balances their flops against the
-# top's registers.
+# top's registers. An SRAM whose clock already passes a gate in the netlist
+# stops the stage.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $macro_masters} { continue }
   set pins {}
+  set root NULL
   foreach pin $macro_clock_pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    set root [clock_root [$iterm getNet]]
     lappend pins $iterm
     odb::dbITerm_disconnect $iterm
   }
   if {[llength $pins]} {
-    lappend macro_clocks $inst $pins
+    lappend macro_clocks $inst $pins $root
   }
 }
-puts "SRAMs held off the tree: [expr {[llength $macro_clocks] / 2}]"
+puts "SRAMs held off the tree: [expr {[llength $macro_clocks] / 3}]"
 
 set phy [$block findInst $phy_instance]
 set phy_pin [$phy findITerm $phy_clock_pin]
@@ -53,11 +73,12 @@ clock_tree_synthesis {*}$cts_options
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 
-# Nets of the clk tree, found from the port through the tree's buffers
+# Nets of a tree, from its root through the tree's buffers. A clock gate
+# ends the walk, so no net behind a gate is returned.
 proc tree_nets {net} {
   set found [list $net]
   foreach load [$net getITerms] {
-    if {![$load isInputSignal] && [[$load getMTerm] getSigType] ne "CLOCK"} { continue }
+    if {[[$load getMTerm] getName] ne "A"} { continue }
     set inst [$load getInst]
     if {[[$inst getMaster] getName] ni $::clock_buffers} { continue }
     set output [[$inst findITerm Y] getNet]
@@ -68,19 +89,31 @@ proc tree_nets {net} {
   return $found
 }
 
-# A leaf is a tree buffer of clk whose output drives register clock pins.
-set leaves {}
-foreach net [tree_nets $clock_port_net] {
-  set driver NULL
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} { incr registers }
+# A leaf is a tree buffer whose output drives register clock pins. Only
+# leaves reached from the root without a gate qualify, or the SRAM would
+# miss every access made while that gate is shut. A buffer that drives clock
+# gates alone is no leaf: the tree builder starts gates early, and an SRAM
+# fed from such a branch ran 68 ps ahead of the registers at the top.
+proc ungated_leaves {root} {
+  set leaves {}
+  foreach net [tree_nets $root] {
+    set driver NULL
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential]
+                && ![string match $::clock_gate_cells [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$driver ne "NULL" && $registers} { lappend leaves $driver }
   }
-  if {$driver ne "NULL" && $registers} { lappend leaves $driver }
-}
-if {![llength $leaves]} {
-  error "no leaf buffer of clk found for the SRAM clock pins"
+  if {![llength $leaves]} {
+    error "no ungated leaf buffer on [$root getName] for the SRAM clock pins"
+  }
+  return $leaves
 }
 
 # Each SRAM gets a buffer beside its clock pin, fed from the input of the
@@ -89,11 +122,14 @@ if {![llength $leaves]} {
 set macro_buffer [$db findMaster $clock_root_buf]
 create_ndr -name macro_clock -width $macro_clock_width -spacing $macro_clock_spacing
 set index 0
-foreach {macro pins} $macro_clocks {
+foreach {macro pins root} $macro_clocks {
+  if {![info exists leaves($root)]} {
+    set leaves($root) [ungated_leaves $root]
+  }
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
   set nearest NULL
   set best inf
-  foreach leaf $leaves {
+  foreach leaf $leaves($root) {
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best} {

@@ -27,6 +27,63 @@ if {$step eq "global"} {
 global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
+# Clock gates beside their registers
+# ----------------------------------------------------------------------------
+
+# The placer sees a gate's clock output as one net, however many registers it
+# drives, so the enable logic can pull the gate far from them. A gate farther
+# than gate_distance from its registers' centroid is put on the register
+# nearest that centroid, and detailed placement legalizes it there.
+proc gated_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lappend registers {*}[gated_registers [[$inst findITerm Y] getNet]]
+    } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+set moved 0
+foreach gate [[ord::get_db_block] getInsts] {
+  if {![string match $clock_gate_cells [[$gate getMaster] getName]]} { continue }
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} { continue }
+  set registers [gated_registers $output]
+  if {![llength $registers]} { continue }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $registers]}]
+  set centre_y [expr {$sum_y / [llength $registers]}]
+  lassign [$gate getLocation] gate_x gate_y
+  set distance [ord::dbu_to_microns [expr {round(abs($gate_x - $centre_x) + abs($gate_y - $centre_y))}]]
+  if {$distance <= $gate_distance} { continue }
+  set best inf
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    set offset [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$offset < $best} {
+      set best $offset
+      set target [list $x $y]
+    }
+  }
+  $gate setLocation {*}$target
+  puts [format "  %-50s %3d registers, centroid %.1f um away, moved" [$gate getName] [llength $registers] $distance]
+  incr moved
+}
+puts "clock gates moved: $moved"
+
+# ----------------------------------------------------------------------------
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
 

@@ -35,13 +35,15 @@ FLAT_REPORTS     ?= $(basename $(FLAT_LOG))
 
 TOP_STITCHED_NETLIST ?= $(BUILD)/aurochs_dbf/layout/3_2_stitch.v
 TOP_SCAN_CHAINS      ?= $(BUILD)/aurochs_dbf/layout/3_2_scan_chains.txt
+SLICE_FINAL_NETLIST  ?= $(BUILD)/dbf_slice/6_final.v
+TOP_FINAL_NETLIST    ?= $(BUILD)/aurochs_dbf/6_final.v
 
 # need FILES,CHECK: a missing input fails that check
 need = @for file in $(1); do test -f $$file || { echo "CHECK $(2) FAIL - - (missing $$file)"; exit 1; }; done
 
 CHECK_TARGETS := check-flat-timing check-slvt-share check-utilization-placed check-utilization-routed check-channels \
                  check-output-latency check-reset-sim check-reset-sim-gates check-scan-shift check-scan-shift-die \
-                 check-phy-ir check-slice-invariants
+                 check-phy-ir check-slice-invariants check-sram-clocks
 
 .PHONY: checks test-checks $(CHECK_TARGETS)
 
@@ -90,6 +92,49 @@ check-flat-timing:
 	  if [ -z "$$line" ]; then echo "CHECK flat_timing FAIL - 0 (no result, exit $$status, see $(FLAT_LOG))"; exit 1; fi; \
 	  echo "$$line"; grep -A16 '^flat timing summary' $(FLAT_LOG) || true; \
 	  case "$$line" in *" PASS "*) test $$status -eq 0 ;; *) exit 1 ;; esac
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# Every SRAM clock pin of both levels must trace back to clk through buffers
+# and inverters alone, so that no clock gate can hold an SRAM still.
+SRAMS := fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeram7_64x28
+
+check-sram-clocks:
+	$(CHECK)/sram_clocks.py --netlist $(SLICE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
+	  --lef $(CELL_LEFS) $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) --srams $(SRAMS) --clock clk
+
+# Clock arrival at registers, by gate, and at SRAMs, with the slack of the
+# gate enables, on each level's final database. The mode is functional unless
+# CLOCK_MODE names another of the level's SDC files, and each SPEF pair is SS,
+# then FF. A report is not a check, but a run that cannot read all of its
+# inputs ends with an error and leaves no report.
+CLOCK_MODE        ?= func
+CLOCK_SLICE_DIR   ?= $(BUILD)/dbf_slice
+CLOCK_TOP_DIR     ?= $(BUILD)/aurochs_dbf/layout
+CLOCK_VIEWS_DIR   ?= $(CLOCK_SLICE_DIR)
+CLOCK_SLICE_SPEF  ?= $(CLOCK_SLICE_DIR)/6_final_slow.spef $(CLOCK_SLICE_DIR)/6_final_fast.spef
+CLOCK_TOP_SPEF    ?= $(CLOCK_TOP_DIR)/6_final_slow.spef $(CLOCK_TOP_DIR)/6_final_fast.spef
+
+# run_clock_report LEVEL,DATABASE_DIR,SPEF_PAIR,NAME
+define run_clock_report
+	@mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/clock_report_$(4).txt
+	@FLOW_DIR=$(abspath flow) RESULTS_DIR=$(abspath $(2)) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) THREADS=$(THREADS) \
+	  SDC_FILE=$(abspath constraints/$(1).$(CLOCK_MODE).sdc) SLICE_VIEWS_DIR=$(abspath $(CLOCK_VIEWS_DIR)) \
+	  SPEF_SLOW=$(abspath $(word 1,$(3))) SPEF_FAST=$(abspath $(word 2,$(3))) \
+	  REPORT_FILE=$(abspath $(CHECKS_DIR))/clock_report_$(4).txt \
+	  $(LAYOUT) -exit -no_init scripts/checks/clock_report.tcl > $(CHECKS_DIR)/clock_report_$(4).log 2>&1 \
+	  || { grep '^CLOCK REPORT FAIL' $(CHECKS_DIR)/clock_report_$(4).log || tail -5 $(CHECKS_DIR)/clock_report_$(4).log; \
+	       echo "clock report of $(1) failed, see $(CHECKS_DIR)/clock_report_$(4).log"; exit 1; }
+	@test -s $(CHECKS_DIR)/clock_report_$(4).txt || { echo "clock report of $(1) not written"; exit 1; }
+	@cat $(CHECKS_DIR)/clock_report_$(4).txt
+endef
+
+.PHONY: clock-report
+clock-report:
+	$(call run_clock_report,dbf_slice,$(CLOCK_SLICE_DIR),$(CLOCK_SLICE_SPEF),slice)
+	$(call run_clock_report,aurochs_dbf,$(CLOCK_TOP_DIR),$(CLOCK_TOP_SPEF),top)
 
 # ----------------------------------------------------------------------------
 # Simulation
@@ -194,7 +239,7 @@ checks:
 	@$(MAKE) --no-print-directory -k $(CHECK_TARGETS)
 
 CHECK_TESTS := $(foreach name,slvt_share utilization channels output_latency reset_sim scan_shift scan_shift_die phy_ir \
-                 slice_invariants handoff_sdc, \
+                 slice_invariants handoff_sdc sram_clocks, \
                  tests/scripts/$(name)_fails.sh)
 
 test-checks:

@@ -214,6 +214,11 @@ set signal_layers    M2-M7
 set place_density    0.60
 set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
+# Clock gates, and how far one may stand from its registers' centroid after
+# global placement
+set clock_gate_cells ICG*
+set gate_distance    10.0
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

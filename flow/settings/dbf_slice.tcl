@@ -74,6 +74,11 @@ set top_layer        M6
 set place_density    0.60
 set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
+# Clock gates, and how far one may stand from its registers' centroid after
+# global placement
+set clock_gate_cells ICG*
+set gate_distance    10.0
+
 # Synthesis folds the synchronous reset of a few port registers into a gate
 # right at the port. Placement puts this buffer on such inputs, so that every
 # port meets a buffer or a register.
