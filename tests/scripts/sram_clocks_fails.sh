@@ -7,8 +7,10 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 build=${BUILD:-build}
-slice=${SLICE_FINAL_NETLIST:-$build/dbf_slice/6_final.v}
-top=${TOP_FINAL_NETLIST:-$build/aurochs_dbf/6_final.v}
+# The stitched netlists serve as good inputs, because CI builds them and not
+# the final ones. Their SRAM clocks sit on clk before the tree is built.
+slice=${SLICE_TEST_NETLIST:-$build/dbf_slice/3_2_stitch.v}
+top=${TOP_TEST_NETLIST:-$build/aurochs_dbf/layout/3_2_stitch.v}
 work=$build/checks/tests/sram_clocks
 rm -rf "$work" && mkdir -p "$work"
 
