@@ -12,8 +12,9 @@ Design Review Record
 The plan was reviewed before design work by working concrete cases through
 it. Each finding below was fixed in the plan, or kept with a written reason,
 and no requirement was eased. Rows R1 to R13 come from the first review and
-rows S1 to S4 from a second review of the corrected plan. Bench runs are
-selected with ``+test=NAME``.
+rows S1 to S4 from a second review of the corrected plan. Rows P1 to P5
+come from the review of the plan for power at the operating point and clock
+gating of release 1.2. Bench runs are selected with ``+test=NAME``.
 
 The findings are given in the following table.
 
@@ -163,3 +164,48 @@ The findings are given in the following table.
        first ``cin_last``. The feeder starts a new block after its own reset,
        and a single ``cin_last`` beat is the shortest resynchronization.
      - bench run ``rst_clk``
+   * - P1
+     - With no carriers at all no block starts, so the switch-over stays
+       pending and the configuration never becomes active. At the top each
+       slice copy counts with its own sign-off run's power, so an idle die
+       would carry four slices at full-traffic power.
+     - medium
+     - The idle point is live output over blocks that carry only dropped
+       beats, run in a configuration of its own, in which each slice copy
+       counts at the slice's idle power. The die's bench lists eleven of its
+       twelve runs, so the die's idle run is a power workload with plusargs.
+     - the idle runs of both levels (``signoff/dbf_slice_idle.toml``,
+       ``signoff/aurochs_dbf_idle.toml``), runs/power12.rst
+   * - P2
+     - While muted every filter output is zero, so skipping every access whose
+       word nothing uses would drop the history reads and write-backs, and
+       the first live frames after a reset would meet stale history.
+     - high
+     - The history is read and rewritten in every frame, muted or not.
+     - slice bench run ``reset`` and die bench run ``rst_clk``, first two live
+       frames after a reset
+   * - P3
+     - At idle the IFFT delay lines, the MAC and the filter reload zeros in
+       every cycle, which a rule based on values would count as holding and
+       ask to gate with no enable to gate on.
+     - medium
+     - A group holds its value only in the cycles in which its load condition
+       is false.
+     - the gating plan (specification, section 8)
+   * - P4
+     - The clock tree script fed each SRAM from the nearest buffer that drives
+       register clock pins. Once gates sit beside their registers, such a
+       buffer can be behind a gate, and the SRAM would miss its accesses
+       while that enable is low.
+     - high
+     - SRAM clock pins stay on the ungated tree: the tree scripts take a leaf
+       only where it is reached from the clock port without a gate.
+     - ``make check-sram-clocks``, seen to fail on a gated SRAM clock
+       (``tests/scripts/sram_clocks_fails.sh``)
+   * - P5
+     - The drop budget read as a share of the slow corner's 0.63 V.
+     - not taken
+     - The budget is a share of the nominal 0.7 V supply, at which sign-off
+       reports the drop, and the slow corner's 10% supply reduction lies
+       outside it. The specification, section 11, now states it so.
+     - sign-off ``ir`` at both levels, ``make check-phy-ir``
