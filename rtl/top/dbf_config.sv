@@ -80,7 +80,7 @@ module dbf_config (
   logic [23:0] slice_wdata;
 
   logic [3:0]  rvalid_q;
-  logic [23:0] rdata_q [4];
+  logic [3:0][23:0] rdata_q;
   logic [3:0]  waiting;
   logic [3:0]  issue;
   logic [10:0] held_addr;

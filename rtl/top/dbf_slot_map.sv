@@ -50,7 +50,7 @@ module dbf_slot_map (
   logic [27:0] map_wdata;
   logic [27:0] map_rdata [2];
   logic [1:0]  capture_en;
-  logic [23:0] capture [2];
+  logic [1:0][23:0] capture;
   logic [23:0] shadow_pair;
 
   // Request mux
