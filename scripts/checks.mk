@@ -131,6 +131,13 @@ define run_clock_report
 	@cat $(CHECKS_DIR)/clock_report_$(4).txt
 endef
 
+# Registers behind the clock gates of each level's synthesized netlist, gate
+# by gate (a report, not a check).
+.PHONY: gate-report
+gate-report:
+	$(call need,$(SLICE_NETLIST) $(TOP_NETLIST),gate_report)
+	python3 scripts/gate_count.py $(SLICE_NETLIST) $(TOP_NETLIST)
+
 .PHONY: clock-report
 clock-report:
 	$(call run_clock_report,dbf_slice,$(CLOCK_SLICE_DIR),$(CLOCK_SLICE_SPEF),slice)
