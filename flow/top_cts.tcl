@@ -67,7 +67,21 @@ set cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buf -apply_
 if {[info exists ::env(CTS_HOOK)]} {
   source $::env(CTS_HOOK)
 }
+# The tree builder moves a clock gate towards the middle of its branch, which
+# took one broadcast gate 90 um from 47 of its 48 registers. Gates are held
+# where placement put them, beside their registers, while the tree is built.
+set held_gates {}
+foreach inst [$block getInsts] {
+  if {[string match $clock_gate_cells [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held_gates $inst
+  }
+}
 clock_tree_synthesis {*}$cts_options
+foreach inst $held_gates {
+  $inst setPlacementStatus PLACED
+}
+puts "clock gates held in place during the tree: [llength $held_gates]"
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
