@@ -45,6 +45,13 @@ def latency_lines(clock, variable, state):
         "# plus the rest of its clock path, early and late, at the corner (ps).",
         f"lassign [dict get {{{table}}} ${{::{state['corner_variable']}}}] {clock}_early {clock}_late",
         f"set {variable} [list -clock {clock} -reference_pin [get_pins {{{state['references'][clock]}}}]]",
+        "# A session that holds the register itself (flat, with the partitions'",
+        "# netlists) counts from it, so that a path launched in its partition gets",
+        "# the same clock reconvergence credit as in the flat procedure.",
+        f"if {{[llength [get_pins -quiet {{{state['registers'][clock]}}}]]}} {{",
+        f"  set {variable} [list -clock {clock} -reference_pin [get_pins {{{state['registers'][clock]}}}]]",
+        f"  lassign {{0 0}} {clock}_early {clock}_late",
+        "}",
     ]
 
 
