@@ -20,8 +20,9 @@ copies of the hardened partition ``dbf_slice`` (``u_slice0`` to ``u_slice3``,
 eight elements each) and the PHY black box ``element_phy`` (``u_phy``). The
 design values below follow the outline derived at RTL freeze (Aurochs-DBF
 Design Specification, section 10.2). Measured figures come from the
-sign-off run of release 1.1 (commit 9957db1) and from the layouts of the run
-record "Both Levels on the Outline of RTL Freeze", which that run rebuilt.
+sign-off run of release 1.2 (commit 578752e, run record "Release 1.2
+Sign-Off Run") and from the layouts that it built, unless a figure names
+another run.
 
 1.1 Outline
 -----------
@@ -127,23 +128,29 @@ placed as follows.
 The die has 76 VDD and 77 VSS
 bumps. The grid stage writes the bump sites, and sign-off reads the same
 list (``signoff/aurochs_dbf.sources.toml``). The static drop of 3% per rail
-at the 0.63 V of the slow corner is shared between the levels, because their
-drops add (design specification, section 11). The following table gives the
-shares and the measured drop.
+of the nominal 0.7 V supply is shared between the levels, because their
+drops add (design specification, section 11). It is judged at the power of
+full traffic. The following table gives the shares and the drop measured in
+the sign-off run of release 1.2.
 
 ===================  =====  ========  ==================================================
 Part                 Share  Drop      Measured
 ===================  =====  ========  ==================================================
-inside a slice       1.0%   6.3 mV    0.73% VDD, 0.59% VSS
-top grid             2.0%   12.6 mV   1.42% VDD, 1.58% VSS
+inside a slice       1.0%   6.3 mV    0.71% VDD, 0.56% VSS
+top grid             2.0%   12.6 mV   1.56% VDD, 1.57% VSS
 total per rail       3.0%   18.9 mV
-at the PHY's pins    1.5%   9.45 mV   0.76%
+at the PHY's pins    1.5%   9.45 mV   0.64% VDD, 0.76% VSS
 ===================  =====  ========  ==================================================
 
-The PHY draws 35 mW / 0.63 V = 56 mA from each rail over 5,760 um², about
+At the idle point (configuration active, output live, no carrier samples)
+the drop is 0.65% and 0.56% inside a slice, 1.22% and 1.55% on the top grid
+and 0.64% and 0.76% at the PHY's pins (run record "Power at the Operating
+Point and Clock Gating", section 4).
+
+The PHY draws 35 mW / 0.7 V = 50 mA from each rail over 5,760 um², about
 four times the density of the rest of the die, so it has a supply of its
-own. Each of its bump sites carries about 9.3 mA through a path of at most
-1.0 ohm, with at least 44 cuts on V8 and on V7. The analysis assumes the
+own. Each of its bump sites carries about 8.3 mA through a path of at most
+1.26 ohm, with 44 cuts on V8 and on V7. The analysis assumes the
 macro power in the following table.
 
 =================  =======  ============================
@@ -169,20 +176,24 @@ Clock     func      shift     Uncertainty in func (setup, hold)  Clocks
 ========  ========  ========  =================================  =================================
 
 The top's ``clk`` tree (``BUFx12f_ASAP7_75t_L``, 25 ps skew bound) ends at
-the top's registers and the ``clk`` pins of the four slices, and each top
-SRAM gets a clock buffer of its own from it. Each slice's own tree lies
-inside its timing views. ``clk`` reaches the slice pins at
-184 to 202 ps late at SS and 103 to 119 ps early at FF, as the
-top's clock-tree stage reported them for the layout of run top freeze 3
-(run record "Both Levels on the Outline of RTL Freeze").
+the top's registers, its clock gates and the ``clk`` pins of the four
+slices, and each top SRAM gets a clock buffer of its own from a leaf that no
+gate lies ahead of. Both levels gate register clocks with the kit's
+integrated clock gate (``ICGx1_ASAP7_75t_R``): 17 gates in each slice over
+1,434 of its 7,908 registers and 47 at the top over 2,048 of its 2,597
+(design specification, section 8). ``scan_en`` holds every gate open. Each
+slice's own tree lies inside its timing views. ``clk`` reaches the slice
+pins at 151.5 to 168.6 ps late at SS and 76.3 to 90.2 ps early at FF, as
+``make clock-report`` gave them for the layouts of release 1.2 (run record
+"Power at the Operating Point and Clock Gating", section 3).
 
 The PHY's ``clk`` pin is fed from the ``clk`` port by a chain of four
 buffers of its own, ahead of the tree's root and kept out of repair, so that
 it leads the registers that drive ``tx_data`` and ``tx_ctrl``. The PHY adds
 60 ps of insertion at every corner while the tree shrinks at FF, so the lead
 must be at least 60 ps at FF (design specification, section 12.2). It is
-168.8 ps at SS and 113.9 ps at FF in flat timing of the layouts of
-the run record "Both Levels on the Outline of RTL Freeze".
+196.3 ps at SS and 127.2 ps at FF in flat timing of the layouts of
+release 1.2.
 
 Each reset is active low, asserted asynchronously and sampled as data by a
 two-flop synchronizer in its own domain, so its clock must run while it is
@@ -270,29 +281,30 @@ the PHY is three cycles (limit 4). The first word of frame 0 of a block that
 is broadcast from the boundary after edge ``B`` is captured at edge
 ``B + 674`` (``BOUNDARY_TO_PHY_CYCLES``). The following table gives the PHY
 interface timing from flat timing of both levels (``make check-flat-timing``)
-on the layouts of the run record "Both Levels on the Outline of RTL Freeze".
+on the layouts of release 1.2.
 
 ===========================================  ==============  ==============================================
 Figure                                       Limit           Measured
 ===========================================  ==============  ==============================================
 stages from each slice output to the PHY     at most 4       3, all four slices
-setup at the PHY pins, SS                    0 ps or more    +396.3 ps
-hold at the PHY pins, FF                     0 ps or more    +69.1 ps
-PHY clock lead, FF                           at least 60 ps  113.9 ps
+setup at the PHY pins, SS                    0 ps or more    +378.4 ps
+hold at the PHY pins, FF                     0 ps or more    +78.7 ps
+PHY clock lead, FF                           at least 60 ps  127.2 ps
 ===========================================  ==============  ==============================================
 
 The setup and hold rows read the data sheet's 90 ps and 30 ps at the PHY's
 capture flop, 60 ps behind the ``clk`` pin, as the views do (Element PHY
 Views, section 2.1). Read at the pin instead, with the insertion for clock
 balancing only, both slacks move by 60 ps. The following table gives both
-readings, from flat timing on the release 1.1 layouts (run record "Hand-Off
-Build of Release 1.1", section 7).
+readings, from flat timing on the release 1.2 layouts (run record "Release
+1.2 Sign-Off Run"); the second row is the first less 60 ps for setup and
+plus 60 ps for hold.
 
 =================================  ===========  ===========
 Reading of the data sheet          Setup, SS    Hold, FF
 =================================  ===========  ===========
-at the capture flop (the views)    +396.3 ps    +69.1 ps
-at the ``clk`` pin                 +336.3 ps    +129.1 ps
+at the capture flop (the views)    +378.4 ps    +78.7 ps
+at the ``clk`` pin                 +318.4 ps    +138.7 ps
 =================================  ===========  ===========
 
 
@@ -309,11 +321,11 @@ following table gives them.
 =======  ============================  =======  ================================================================
 Chain    Flops                         Clock    Length
 =======  ============================  =======  ================================================================
-0, 1     ``u_slice0`` chains 0 and 1   clk      3,886 and 3,885
+0, 1     ``u_slice0`` chains 0 and 1   clk      3,954 each
 2, 3     ``u_slice1`` chains 0 and 1   clk      as chains 0 and 1
 4, 5     ``u_slice2`` chains 0 and 1   clk      as chains 0 and 1
 6, 7     ``u_slice3`` chains 0 and 1   clk      as chains 0 and 1
-8, 9     top level, ``clk`` domain     clk      1,201 each
+8, 9     top level, ``clk`` domain     clk      1,202 each
 10       top level, ``hclk`` domain    hclk     193
 =======  ============================  =======  ================================================================
 
@@ -379,15 +391,17 @@ The following figures and views are not final.
   are empty in both GDS files, and LVS on ASAP7 traces metal and pins only.
 * DRC windows. Sign-off runs the DRC deck on a fifth of the 10 um windows, as
   the sign-off tool chooses for dies of this size: 308 of 1,536 at the top
-  and 52 of 256 in the slice in the sign-off run of release 1.1 (run record
-  "Release 1.1 Sign-Off Run"). The windows drawn were not checked to include the slot-map and PHY
-  areas.
-* Power. Sign-off estimates power from the activity of the testbench's
-  workload run, with the macro figures of section 3:
-  57.7 mW a slice and 313.3 mW for the die with the four slices and the
-  PHY at TT (run record "Release 1.1 Sign-Off Run"). The slice's figure
-  comes from the workload run of its own testbench, which carries slice 0's
-  share of the die's workload, and the die counts each slice copy with it.
+  and 52 of 256 in the slice in the sign-off run of release 1.2 (run record
+  "Release 1.2 Sign-Off Run"). The windows drawn were not checked to include
+  the slot-map and PHY areas.
+* Power. Sign-off estimates power at TT from the simulated activity of 16
+  frames of full traffic, the operating point, with the macro figures of
+  section 3: 63.5 mW a slice and 335.5 mW for the die with the four slices
+  and the PHY (run record "Release 1.2 Sign-Off Run"). At the idle point,
+  configuration active and output live with no carrier samples, the figures
+  are 49.7 mW and 279.0 mW (run record "Power at the Operating Point and
+  Clock Gating", section 4). The die counts each slice copy with the slice's
+  figure at the same point. No figure was measured on silicon.
 * Parasitics. ASAP7 has one set of extraction rules, so the SS, TT and FF
   parasitics come from one extraction and the corners differ by their Liberty
   alone.
@@ -457,8 +471,10 @@ The collection makes the following checks on the way.
   its figures beside sign-off's. They differ, because the folder's SPEF is
   the layout's own extraction rather than sign-off's, and because the die
   counts its ``clk`` ports from the mean arrival of all its registers and
-  sign-off from that of the top's registers alone, which comes about 28 ps
-  later at SS. The report is read from ``build/signoff/aurochs_dbf``, and
+  sign-off from that of the top's registers alone, which came about 28 ps
+  later at SS in release 1.1. In release 1.2 the second session's figures
+  lay up to 58.1 ps from sign-off's (output setup at SS; run record
+  "Release 1.2 Sign-Off Run", section 3). The report is read from ``build/signoff/aurochs_dbf``, and
   ``TOP_SIGNOFF=FOLDER`` names another sign-off run of the same layout.
 * The PHY views are written again from the data-sheet table of the PHY
   views document and must match the views that both layouts used.
@@ -476,22 +492,26 @@ in ``FOLDER``, and ``HANDOFF=FOLDER`` moves the output.
 
 The die's port budgets count from the register nearest the mean ``clk``
 arrival of all the die's registers, the slices' included, as flat timing
-finds it. That register lies inside ``u_slice3``, so a session that reads the
-slices as their Liberty views has no such pin. The die's SDC therefore counts
+finds it. In release 1.2 that register lies inside ``u_slice2`` (it was inside
+``u_slice3`` in release 1.1), so a session that reads the slices as their
+Liberty views has no such pin. The die's SDC therefore counts
 the ``clk`` port delays from the last top-level pin on the register's clock
-path, the input of the clock buffer that drives ``u_slice3/clk``
-(``clkbuf_leaf_1_clk/A``), and adds the rest of that path as a figure for
-each corner. The session names its corner in the Tcl variable
+path (``clkbuf_leaf_2_clk/A`` in the layout of release 1.2), and adds the
+rest of that path as a figure for each corner. The hand-off step finds the
+pin anew for each layout. A session that holds the register itself, flat
+with the slices' netlists, counts from the register instead, with no added
+figure. The session names its corner in the Tcl variable
 ``aurochs_dbf_corner`` (``ss``, ``tt`` or ``ff``) before it reads the file,
 which stops with an error otherwise. The following table gives the figures of
-release 1.1 (run record "Hand-Off Build of Release 1.1", section 6).
+release 1.2, from ``make handoff`` on the build of its sign-off run (run
+record "Release 1.2 Sign-Off Run", section 3).
 
 ======  ==========  ==========
 Corner  Early       Late
 ======  ==========  ==========
-ss      176.227 ps  209.032 ps
-tt      131.773 ps  155.094 ps
-ff      107.275 ps  125.389 ps
+ss      219.281 ps  259.430 ps
+tt      166.814 ps  195.940 ps
+ff      138.001 ps  160.988 ps
 ======  ==========  ==========
 
 An input delay adds the late figure to its ``-max`` value and the early one
@@ -499,23 +519,33 @@ to its ``-min`` value. An output delay subtracts the early figure from
 ``-max`` and the late one from ``-min``, because an output is captured on the
 early edge for setup and on the late one for hold. The pin's arrival does not
 depend on how the slices are read, so both kinds of session count the ports
-from the same time, and flat timing gives the figures of the register
-reference within 0.001 ps. The clock reconvergence credit of a path launched
-inside ``u_slice3`` stops at the pin, not at the register. ``hclk`` counts
+from the same time. In a session with the slices' Liberty views the clock
+reconvergence credit of a path launched inside the reference register's
+slice stops at the pin, not at the register, so such a path reads up to
+the credit below the tree's common part pessimistic there. A flat session
+takes the register itself, because in release 1.2's layout the worst output
+path, ``scan_out[5]``, starts in ``u_slice2``, the reference register's
+slice, and counting it from the pin read 12.2 ps less setup slack at SS
+than flat timing (run record "Release 1.2 Sign-Off Run", section 3). ``hclk`` counts
 from a top-level register in both kinds of session.
 
 
 10 Runs
 =======
 
-One clean ``make signoff`` of commit 9957db1 built both levels of this
+One clean ``make signoff`` of commit 578752e built both levels of this
 outline from their sources, signed each off whole and ran the project's
-checks (run record "Release 1.1 Sign-Off Run"). It gave SIGNOFF PASS at both
+checks (run record "Release 1.2 Sign-Off Run"). It gave SIGNOFF PASS at both
 levels, and every project check passed, among them flat timing of both
-levels (setup +31.4 ps at SS, hold +9.6 ps at FF) and the scan shift through
-all eleven chains of the die. The slice is signed off with its own testbench
-at its ports, which caught 26 of 30 drawn mutants and 17 of 20 in control
-logic.
+levels (setup +27.0 ps at SS, hold +8.8 ps at FF), the scan shift through
+all eleven chains of the die and the check that no SRAM clock pin lies
+behind a clock gate. ``signoff run --release`` passed at both levels on the
+same build. The slice is signed off with its own testbench at its ports,
+which caught 26 of 30 drawn mutants and 17 of 20 in control logic.
+
+Release 1.1 (commit 9957db1, run record "Release 1.1 Sign-Off Run") built
+the same outline without the clock gating and took its power from the
+workload runs; it too gave SIGNOFF PASS at both levels.
 
 The closing run of release 1.0 (commit eca6cf5, run record "Closing Sign-Off
 Run") built the same layouts and gave SIGNOFF OPEN at both levels, because

@@ -38,6 +38,8 @@ closing slice      dbf_slice     sign-off   +31.5     0          +8.7       1   
 closing top        aurochs_dbf   sign-off   +212.3    0          +10.0      0         0         1,596.1     closure.rst
 release 1.1 slice  dbf_slice     sign-off   +31.5     0          +8.7       1         0         5,289.8     release11.rst
 release 1.1 top    aurochs_dbf   sign-off   +212.3    0          +10.0      0         0         1,596.1     release11.rst
+release 1.2 slice  dbf_slice     sign-off   +23.6     0          +8.0       1         0         5,389.4     release12.rst
+release 1.2 top    aurochs_dbf   sign-off   +201.3    0          +8.6       2         0         1,605.7     release12.rst
 =================  ============  =========  ========  =========  =========  ========  ========  ==========  ========================
 
 Area is the standard-cell area without taps, fill and macros. The synthesis
@@ -50,3 +52,8 @@ over the derated capacity of one M6 edge. The closing sign-off run of both
 levels is in ``closure.rst``. The sign-off run of release 1.1, the first in
 which both levels pass, is in ``release11.rst``, the hand-off build that
 followed it in ``handoff.rst``, and the time of the CI steps in ``ci.rst``.
+The power at the operating and idle points and the clock gating of release
+1.2 are in ``power12.rst``, and the sign-off run of release 1.2 in
+``release12.rst``. Overflow in the release 1.2 rows is the global router's
+last count: one track on one edge in the slice, two tracks on two edges at
+the top.
