@@ -17,13 +17,13 @@ for file in "$handoff"/*; do
 done
 
 # clk counted from a PHY launch register, whose clock comes early, with no
-# latency beyond it
+# latency beyond it, also where a flat session would take the register
 rm "$work/handoff/aurochs_dbf.func.sdc"
-sed -e 's|^set clk_outside \[list -clock clk -reference_pin \[get_pins {[^}]*}\]\]$|set clk_outside [list -clock clk -reference_pin [get_pins {u_output_pack.tx_data[0]$_DFF_P_/CLK}]]|' \
+sed -e 's|^\( *\)set clk_outside \[list -clock clk -reference_pin \[get_pins {[^}]*}\]\]$|\1set clk_outside [list -clock clk -reference_pin [get_pins {u_output_pack.tx_data[0]$_DFF_P_/CLK}]]|' \
   -e 's|^lassign \[dict get .*\] clk_early clk_late$|lassign {0 0} clk_early clk_late|' \
   "$handoff/aurochs_dbf.func.sdc" > "$work/handoff/aurochs_dbf.func.sdc"
-grep -q 'u_output_pack.tx_data\[0\]\$_DFF_P_/CLK' "$work/handoff/aurochs_dbf.func.sdc" || {
-  echo "handoff_replay_fails: the reference line was not found"; exit 1; }
+test "$(grep -c 'set clk_outside .*u_output_pack.tx_data\[0\]\$_DFF_P_/CLK' "$work/handoff/aurochs_dbf.func.sdc")" -eq 2 || {
+  echo "handoff_replay_fails: the two reference lines were not found"; exit 1; }
 
 if make --no-print-directory handoff-replay HANDOFF="$work/handoff" HANDOFF_REPLAY_LOG="$work/replay.log" \
   ${THREADS:+THREADS=$THREADS} > "$work/make.log" 2>&1; then

@@ -42,7 +42,7 @@ awk -v register="$register" '
   /^set clk_outside \[list -clock clk -reference_pin / { print "set clk_outside [list -clock clk -reference_pin [get_pins {" register "}]]"; next }
   /^lassign \[dict get .*\] clk_early clk_late$/ { print "lassign {0 0} clk_early clk_late"; next }
   { print }' "$handoff/aurochs_dbf.func.sdc" > "$work/inside/aurochs_dbf.func.sdc"
-grep -qF "$register}]]" "$work/inside/aurochs_dbf.func.sdc" || {
+grep -qxF "set clk_outside [list -clock clk -reference_pin [get_pins {$register}]]" "$work/inside/aurochs_dbf.func.sdc" || {
   echo "handoff_replay_top_fails: the reference line was not found"; exit 1; }
 if replay inside; then
   echo "handoff_replay_top_fails: a reference inside a slice passed"; exit 1
