@@ -151,6 +151,18 @@ folder alone, whose views and parasitics are the flow's, its figures lie up
 to 58.1 ps from sign-off's (output setup at SS), as the integration datasheet, section 9,
 explains.
 
+The hand-off failure tests, which need a hand-off folder and are run by
+hand (runs/handoff.rst), were then run on this build with the SDC of commit
+ad11881. The flat one moves the ``clk`` reference to a PHY launch register;
+it moved only the pin line, so the flat replay took the register from the
+new lines and the moved reference passed (``handoff_replay_fails: a moved
+clock reference passed``). Commit 92e2fdf, after the release commit, moves
+both lines, and both tests then rejected their bad inputs::
+
+    handoff_replay_fails: rejected, CHECK handoff_flat FAIL 13.89 1.0 (largest gap 13.89 ps against 1.0 ps, ...; over the limit: inputs_setup_ss_ps)
+    handoff_replay_top_fails: rejected, CHECK handoff_top FAIL 147.48 1.0 (largest gap 147.48 ps against 1.0 ps, ...; over the limit: output_setup/func/FF, hold/func/FF)
+    handoff_replay_top_fails: rejected, CHECK handoff_top FAIL - 0 (inside_ss.log: replay_top: SDC: Error 130: aurochs_dbf.func.sdc line 84, pin  not found.)
+
 4 Release Runs
 --------------
 
@@ -178,3 +190,27 @@ with ``record`` comparing every figure with the ones just written::
 * Gate simulation runs without delays, as in earlier releases, so the clock
   gates' latches were simulated for function only; their enable timing is
   checked by sign-off and reported by ``make clock-report``.
+
+6 Rebuild of the Release Commit
+-------------------------------
+
+The release commit 6dc059d (tag ``v1.2``) adds to commit 578752e the
+hand-off writer's fix of commit ad11881, documents, run records and
+``runs/signoff.csv``. A clean clone of it, with an empty build folder, was
+rebuilt with ``make signoff SIGNOFF_ARGS="-j 8"`` (4,666 s, without
+``--record``, so ``record`` compared every figure with the release's) and
+then ``make handoff`` (148 s), while CI of the same commit ran beside it
+(runs/ci.rst)::
+
+    SIGNOFF PASS dbf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aurochs_dbf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    CHECK handoff_flat PASS 0.05 1.0 (largest gap 0.05 ps against 1.0 ps, setup ss 27.0 ps, hold ff 8.8 ps, PHY hold ff 78.7 ps)
+    CHECK handoff_top PASS 0.01 1.0 (largest gap 0.01 ps against 1.0 ps, the views as handed off up to 58.09 ps from sign-off)
+
+All thirteen project checks passed again with the same figures. Of the 86
+figures of the slice's report and the 91 of the die's, only the simulation
+time differs (1.30 s against 1.16 s, 26.9 s against 25.3 s). Both levels'
+synthesized netlists and GDS files are the same byte for byte as those of
+the sign-off run, and the 27 hand-off files match those that ``make
+handoff`` of commit ad11881 wrote on the sign-off build; only the
+MANIFEST's first line differs, which now names the release commit.
