@@ -116,7 +116,15 @@ $(OUT)/3_1_global.sum: $(OUT)/2_3_pdn.odb FORCE
 $(OUT)/3_1_global.odb: $(OUT)/3_1_global.sum
 	$(call run_layout,flow/place.tcl,3_1_global,PLACE_STEP=global)
 
-$(OUT)/3_2_stitch.sum: $(OUT)/3_1_global.odb FORCE
+# Spare cells go in after the first global placement, so that the stitch
+# takes their flops into the chains.
+$(OUT)/3_1_spares.sum: $(OUT)/3_1_global.odb FORCE
+	$(call stamp,$< flow/spares.tcl flow/settings/$(LEVEL).spares $(FLOW_COMMON),$(THREADS))
+$(OUT)/3_1_spares.odb: $(OUT)/3_1_spares.sum
+	$(call run_layout,flow/spares.tcl,3_1_spares)
+	grep '^spare' $(OUT)/3_1_spares.log
+
+$(OUT)/3_2_stitch.sum: $(OUT)/3_1_spares.odb FORCE
 	$(call stamp,$< flow/scan_stitch.tcl $(FLOW_COMMON),$(THREADS))
 $(OUT)/3_2_stitch.odb: $(OUT)/3_2_stitch.sum
 	$(call run_layout,flow/scan_stitch.tcl,3_2_stitch)

@@ -96,7 +96,13 @@ $(TOP_LAYOUT)/3_1_global.sum: $(TOP_LAYOUT)/2_3_pdn.odb FORCE
 $(TOP_LAYOUT)/3_1_global.odb: $(TOP_LAYOUT)/3_1_global.sum
 	$(call run_top_stage,flow/top_place.tcl,3_1_global,PLACE_STEP=global)
 
-$(TOP_LAYOUT)/3_2_stitch.sum: $(TOP_LAYOUT)/3_1_global.odb FORCE
+$(TOP_LAYOUT)/3_1_spares.sum: $(TOP_LAYOUT)/3_1_global.odb FORCE
+	$(call stamp,$< flow/spares.tcl flow/settings/aurochs_dbf.spares $(TOP_COMMON),$(THREADS))
+$(TOP_LAYOUT)/3_1_spares.odb: $(TOP_LAYOUT)/3_1_spares.sum
+	$(call run_top_stage,flow/spares.tcl,3_1_spares)
+	grep '^spare' $(TOP_LAYOUT)/3_1_spares.log
+
+$(TOP_LAYOUT)/3_2_stitch.sum: $(TOP_LAYOUT)/3_1_spares.odb FORCE
 	$(call stamp,$< flow/top_scan_stitch.tcl $(TOP_COMMON),$(THREADS))
 $(TOP_LAYOUT)/3_2_stitch.odb: $(TOP_LAYOUT)/3_2_stitch.sum
 	$(call run_top_stage,flow/top_scan_stitch.tcl,3_2_stitch)

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
-load_stage 3_1_global
+load_stage 3_1_spares
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
