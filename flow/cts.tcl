@@ -62,7 +62,21 @@ set cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buf -apply_
 if {[info exists ::env(CTS_HOOK)]} {
   source $::env(CTS_HOOK)
 }
+# The tree builder moves a clock gate towards the middle of its branch (up to
+# 10.1 um in release 1.2). Gates are held where placement put them, beside
+# their registers, while the tree is built, as at the top.
+set held_gates {}
+foreach inst [$block getInsts] {
+  if {[string match $clock_gate_cells [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held_gates $inst
+  }
+}
 clock_tree_synthesis {*}$cts_options
+foreach inst $held_gates {
+  $inst setPlacementStatus PLACED
+}
+puts "clock gates held in place during the tree: [llength $held_gates]"
 
 # ----------------------------------------------------------------------------
 # Macro clock pins onto the register tree
