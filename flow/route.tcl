@@ -21,6 +21,39 @@ file mkdir $reports_dir
 # Global route
 # ----------------------------------------------------------------------------
 
+# The router's own overflow lines come before its extra rounds, and a route
+# without -allow_congestion still returns where edges are over the adjusted
+# capacity, so the overflow is summed from the gcell grid that it leaves.
+proc route_overflow {} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  if {$grid eq "NULL" || $grid eq ""} {
+    error "route overflow: no gcell grid after global route"
+  }
+  set columns [llength [$grid getGridX]]
+  set rows    [llength [$grid getGridY]]
+  set capacity 0.0
+  set overflow 0.0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    for {set x 0} {$x < $columns} {incr x} {
+      for {set y 0} {$y < $rows} {incr y} {
+        set available [$grid getCapacity $layer $x $y]
+        set excess    [expr {[$grid getUsage $layer $x $y] - $available}]
+        set capacity  [expr {$capacity + $available}]
+        if {$excess > 0} {
+          set overflow [expr {$overflow + $excess}]
+        }
+      }
+    }
+  }
+  if {$capacity <= 0} {
+    error "route overflow: the gcell grid holds no capacity"
+  }
+  return [format %.0f $overflow]
+}
+
 if {$step eq "global"} {
   dict for {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -30,7 +63,7 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   read_constraints_again -global_routing
   report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 1
-  stage_summary 5_1_grt_before_repair
+  stage_summary 5_1_grt_before_repair overflow_tracks [route_overflow]
 
   # Repair on global-route parasitics
   global_route -start_incremental
@@ -48,7 +81,7 @@ if {$step eq "global"} {
   report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 1
   report_checks -path_delay max -corner slow -digits 1 -fields {fanout cap slew}
   report_checks -path_delay min -corner fast -digits 1
-  stage_summary 5_1_grt antenna_nets $antennas
+  stage_summary 5_1_grt antenna_nets $antennas overflow_tracks [route_overflow]
 
   save_stage 5_1_grt
   exit
