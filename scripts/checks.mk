@@ -106,7 +106,8 @@ check-sram-clocks:
 	  --lef $(CELL_LEFS) $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) --srams $(SRAMS) --clock clk
 
 # Clock arrival at registers, by gate, and at SRAMs, with the slack of the
-# gate enables, on each level's final database. The mode is functional unless
+# gate enables and each gate's distance from its registers' centroid, on each
+# level's final database. The mode is functional unless
 # CLOCK_MODE names another of the level's SDC files, and each SPEF pair is SS,
 # then FF. A report is not a check, but a run that cannot read all of its
 # inputs ends with an error and leaves no report.

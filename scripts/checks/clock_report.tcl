@@ -239,6 +239,11 @@ proc value {number} {
   return [expr {$number eq "" ? "-" : [format %.1f $number]}]
 }
 
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
 set width 20
 foreach gate [dict keys $gates] {
   set width [expr {max($width, [string length [string map {\\ {}} $gate]])}]
@@ -248,6 +253,9 @@ line "clock gates"
 line $gate_format gate registers centroid_um farthest_um clk_ss clk_ff enable_setup enable_hold register_hold
 set worst_setup ""
 set worst_hold ""
+set largest ""
+set largest_gate ""
+set gates_without_registers 0
 foreach gate [lsort [dict keys $gates]] {
   set inst [$block findInst $gate]
   set registers {}
@@ -255,10 +263,8 @@ foreach gate [lsort [dict keys $gates]] {
     if {[lindex $key 0] eq "register" && [lindex $key 2] eq $gate} { lappend registers {*}$iterms }
   }
 
-  # Distance from the gate to its registers' centroid, and to the farthest
-  set box    [$inst getBBox]
-  set gate_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set gate_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  # Manhattan distance from the gate to its registers' centroid, and to the farthest
+  lassign [centre $inst] gate_x gate_y
   set centroid -
   set farthest -
   if {[llength $registers]} {
@@ -266,7 +272,7 @@ foreach gate [lsort [dict keys $gates]] {
     set sum_y 0.0
     set far 0.0
     foreach iterm $registers {
-      lassign [$iterm getAvgXY] found x y
+      lassign [centre [$iterm getInst]] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
       set far [expr {max($far, abs($x - $gate_x) + abs($y - $gate_y))}]
@@ -275,6 +281,12 @@ foreach gate [lsort [dict keys $gates]] {
     set offset [expr {abs($sum_x / $count - $gate_x) + abs($sum_y / $count - $gate_y)}]
     set centroid [format %.1f [ord::dbu_to_microns [expr {round($offset)}]]]
     set farthest [format %.1f [ord::dbu_to_microns [expr {round($far)}]]]
+    if {$largest eq "" || $centroid > $largest} {
+      set largest $centroid
+      set largest_gate $gate
+    }
+  } else {
+    incr gates_without_registers
   }
 
   set enable [get_pins $gate/ENA]
@@ -293,6 +305,9 @@ foreach gate [lsort [dict keys $gates]] {
 line ""
 line "  gates: %d, worst enable setup at SS: %s ps, worst enable hold at FF: %s ps" [dict size $gates] \
   [expr {$worst_setup eq "" ? "-" : $worst_setup}] [expr {$worst_hold eq "" ? "-" : $worst_hold}]
+line "  largest gate to register centroid distance: %s%s, gates without registers: %d" \
+  [expr {$largest eq "" ? "-" : "$largest um"}] [expr {$largest eq "" ? "" : " ($largest_gate)"}] \
+  $gates_without_registers
 
 # ----------------------------------------------------------------------------
 # Output
