@@ -38,7 +38,7 @@ HANDOFF_FILES = \
 # The flat timing reports must be newer than every netlist and SPEF they time.
 HANDOFF_TIMED = $(foreach dir,$(HANDOFF_TOP) $(HANDOFF_SLICE),$(addprefix $(dir)/,6_final.v 6_final_slow.spef 6_final_fast.spef))
 
-.PHONY: handoff handoff-collect handoff-check-sdc handoff-replay handoff-replay-top
+.PHONY: handoff handoff-collect handoff-check-sdc handoff-replay handoff-replay-top handoff-replay-tests
 
 # ----------------------------------------------------------------------------
 # Constraints that stand alone
@@ -119,6 +119,19 @@ handoff-replay-top:
 	  --beside $(foreach corner,ss tt ff,$(call replay_top_log,$(corner))) > $(HANDOFF_REPLAY_TOP_LOG) 2>&1; status=$$?; \
 	  cat $(HANDOFF_REPLAY_TOP_LOG); grep -q '^CHECK handoff_top PASS ' $(HANDOFF_REPLAY_TOP_LOG) && test $$status -eq 0
 
+# Each replay must also reject a bad copy of the folder: the flat one a moved
+# clock reference, the top's a slow slice view at FF and a reference inside a
+# slice. The tests read the folder and the top's sign-off run, as the replays
+# do, and each writes its work below the build's checks folder.
+HANDOFF_REPLAY_TESTS := handoff_replay handoff_replay_top
+
+handoff-replay-tests:
+	@status=0; for test in $(HANDOFF_REPLAY_TESTS); do \
+	  HANDOFF=$(abspath $(HANDOFF)) TOP_SIGNOFF=$(abspath $(TOP_SIGNOFF)) THREADS=$(THREADS) \
+	    WORK=$(abspath $(BUILD))/checks/tests/$$test bash tests/scripts/$${test}_fails.sh \
+	    || { echo "handoff: tests/scripts/$${test}_fails.sh failed"; status=1; }; \
+	done; exit $$status
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
@@ -131,6 +144,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-collect
 	$(MAKE) --no-print-directory handoff-replay
 	$(MAKE) --no-print-directory handoff-replay-top
+	$(MAKE) --no-print-directory handoff-replay-tests
 
 handoff-collect:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
