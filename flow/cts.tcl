@@ -63,20 +63,22 @@ if {[info exists ::env(CTS_HOOK)]} {
   source $::env(CTS_HOOK)
 }
 # The tree builder moves a clock gate towards the middle of its branch (up to
-# 10.1 um in release 1.2). Gates are held where placement put them, beside
-# their registers, while the tree is built, as at the top.
-set held_gates {}
+# 10.1 um in release 1.2), and a gate held FIRM through the tree made every
+# register's insertion 48 ps longer and the skew twice as large. Each gate
+# is put back where placement left it, beside its registers, once the tree
+# is built, and the detailed placement below legalizes it there.
+set placed_gates {}
 foreach inst [$block getInsts] {
-  if {[string match $clock_gate_cells [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend held_gates $inst
+  if {[string match $clock_gate_cells [[$inst getMaster] getName]]} {
+    lappend placed_gates $inst [$inst getOrient] [$inst getLocation]
   }
 }
 clock_tree_synthesis {*}$cts_options
-foreach inst $held_gates {
-  $inst setPlacementStatus PLACED
+foreach {inst orient location} $placed_gates {
+  $inst setOrient $orient
+  $inst setLocation {*}$location
 }
-puts "clock gates held in place during the tree: [llength $held_gates]"
+puts "clock gates put back where placement left them: [expr {[llength $placed_gates] / 3}]"
 
 # ----------------------------------------------------------------------------
 # Macro clock pins onto the register tree
