@@ -37,13 +37,19 @@ TOP_STITCHED_NETLIST ?= $(BUILD)/aurochs_dbf/layout/3_2_stitch.v
 TOP_SCAN_CHAINS      ?= $(BUILD)/aurochs_dbf/layout/3_2_scan_chains.txt
 SLICE_FINAL_NETLIST  ?= $(BUILD)/dbf_slice/6_final.v
 TOP_FINAL_NETLIST    ?= $(BUILD)/aurochs_dbf/6_final.v
+SLICE_FINAL_DEF      ?= $(BUILD)/dbf_slice/6_final.def
+TOP_FINAL_DEF        ?= $(BUILD)/aurochs_dbf/6_final.def
+SLICE_FINAL_GDS      ?= $(BUILD)/dbf_slice/6_final.gds
+TOP_FINAL_GDS        ?= $(BUILD)/aurochs_dbf/6_final.gds
+SLICE_SPARE_BOXES    ?= $(BUILD)/dbf_slice/3_1_spares.boxes
+TOP_SPARE_BOXES      ?= $(BUILD)/aurochs_dbf/layout/3_1_spares.boxes
 
 # need FILES,CHECK: a missing input fails that check
 need = @for file in $(1); do test -f $$file || { echo "CHECK $(2) FAIL - - (missing $$file)"; exit 1; }; done
 
 CHECK_TARGETS := check-flat-timing check-slvt-share check-utilization-placed check-utilization-routed check-channels \
                  check-output-latency check-reset-sim check-reset-sim-gates check-scan-shift check-scan-shift-die \
-                 check-phy-ir check-slice-invariants check-sram-clocks
+                 check-phy-ir check-slice-invariants check-sram-clocks check-spares
 
 .PHONY: checks test-checks $(CHECK_TARGETS)
 
@@ -143,6 +149,32 @@ gate-report:
 clock-report:
 	$(call run_clock_report,dbf_slice,$(CLOCK_SLICE_DIR),$(CLOCK_SLICE_SPEF),slice)
 	$(call run_clock_report,aurochs_dbf,$(CLOCK_TOP_DIR),$(CLOCK_TOP_SPEF),top)
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every spare of each level's plan (flow/settings/LEVEL.spares) must be in the
+# final netlist, DEF and GDS, FIXED inside its cluster's box, its gate inputs
+# on the cluster's tie and its outputs open, its flops clocked from the port
+# outside every clock gate and stitched into a chain, and each cluster must
+# hold the plan's count of every kind (scripts/checks/spares.py). SPARE_LEVELS
+# names the levels, slice and top, and the spare report reads the same views.
+SPARE_LEVELS ?= slice top
+TOP_LEFS     := $(CELL_LEFS) $(SLICE_ABSTRACT) views/element_phy/element_phy.lef \
+                $(foreach macro,fakeram_256x64 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+spare_views_slice = --level dbf_slice --plan flow/settings/dbf_slice.spares --netlist $(SLICE_FINAL_NETLIST) \
+  --def $(SLICE_FINAL_DEF) --gds $(SLICE_FINAL_GDS) --boxes $(SLICE_SPARE_BOXES) --chains $(SCAN_CHAINS) \
+  --lef $(SLICE_LEFS)
+spare_views_top = --level aurochs_dbf --plan flow/settings/aurochs_dbf.spares --netlist $(TOP_FINAL_NETLIST) \
+  --def $(TOP_FINAL_DEF) --gds $(TOP_FINAL_GDS) --boxes $(TOP_SPARE_BOXES) --chains $(TOP_SCAN_CHAINS) \
+  --lef $(TOP_LEFS)
+SPARE_VIEWS = $(foreach level,$(SPARE_LEVELS),$(spare_views_$(level)))
+
+check-spares:
+	@test -n "$(strip $(SPARE_VIEWS))" || { echo "CHECK spares FAIL - 0 (SPARE_LEVELS names no level: $(SPARE_LEVELS))"; exit 1; }
+	$(CHECK)/spares.py $(SPARE_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Simulation
