@@ -279,7 +279,7 @@ checks:
 	@$(MAKE) --no-print-directory -k $(CHECK_TARGETS)
 
 CHECK_TESTS := $(foreach name,slvt_share utilization channels output_latency reset_sim scan_shift scan_shift_die phy_ir \
-                 slice_invariants handoff_sdc sram_clocks, \
+                 slice_invariants handoff_sdc sram_clocks spares, \
                  tests/scripts/$(name)_fails.sh)
 
 test-checks:
