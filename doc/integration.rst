@@ -435,6 +435,7 @@ File                               Content
 ``element_phy_stub.v``             PHY port stub
 ``flat_timing_ss.rpt``             both levels flat with the PHY, setup at SS
 ``flat_timing_ff.rpt``             both levels flat with the PHY, hold at FF
+``spare_report.rst``               spare cells of both levels by cluster (section 9.2)
 ``README.txt``                     the notes of this section for the integrator
 ``MANIFEST``                       size and sha256 of every file, and the commit
 =================================  ===================================================================
@@ -528,6 +529,29 @@ path, ``scan_out[5]``, starts in ``u_slice2``, the reference register's
 slice, and counting it from the pin read 12.2 ps less setup slack at SS
 than flat timing (run record "Release 1.2 Sign-Off Run", section 3). ``hclk`` counts
 from a top-level register in both kinds of session.
+
+9.2 Spare Cells
+---------------
+
+From release 1.3 both levels hold clusters of spare cells in their base
+layers, for later metal-only changes. The plan of each level
+(``flow/settings/dbf_slice.spares`` and ``aurochs_dbf.spares``) sets the mix
+of every cluster and the registers that it lies beside. Each spare gate has
+every input on a tie cell of its own cluster and its output open. The spare
+flops (``SDFHx1``) have D on the cluster's low tie, are clocked by ``clk``
+(``hclk`` in the die's cluster ``ahb``) outside every clock gate, and sit in
+the scan chains of their clock, so they count in the chain lengths of
+section 6. The spares are fixed in place and named
+``spare_CLUSTER_KIND_N``, their tie nets ``spare_CLUSTER_tielo`` and
+``spare_CLUSTER_tiehi``.
+
+The spare report, ``doc/spare_report.rst``, lists each cluster of each
+level's final database: its box, tie nets, flop clock and mix, with the
+totals and their share of the level's placed cells. ``make spare-report``
+writes it from the build. ``make handoff`` writes it anew into the folder as
+``spare_report.rst`` from the layouts that it hands off, and says so when the
+committed file differs. ``make check-spares`` checks every spare of both
+plans in the final netlist, DEF and GDS.
 
 
 10 Runs

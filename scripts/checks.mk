@@ -176,6 +176,22 @@ check-spares:
 	@test -n "$(strip $(SPARE_VIEWS))" || { echo "CHECK spares FAIL - 0 (SPARE_LEVELS names no level: $(SPARE_LEVELS))"; exit 1; }
 	$(CHECK)/spares.py $(SPARE_VIEWS)
 
+# The spares of each level's final database by cluster, a report, not a check,
+# into the committed doc/spare_report.rst. When the hand-off folder exists and
+# the report holds both levels, its copy there and its MANIFEST line are
+# written anew; make handoff-collect writes that copy itself.
+SPARE_REPORT ?= doc/spare_report.rst
+
+.PHONY: spare-report
+spare-report:
+	@test -n "$(strip $(SPARE_VIEWS))" || { echo "spare-report: SPARE_LEVELS names no level: $(SPARE_LEVELS)"; exit 1; }
+	python3 scripts/spare_report.py $(SPARE_VIEWS) -o $(SPARE_REPORT)
+	@if [ "$(sort $(SPARE_LEVELS))" = "slice top" ] && [ -f $(HANDOFF)/MANIFEST ]; then \
+	  cp $(SPARE_REPORT) $(HANDOFF)/spare_report.rst && \
+	  list=$$(cd $(HANDOFF) && $(handoff_list)) && { head -1 $(HANDOFF)/MANIFEST; echo "$$list"; } > $(HANDOFF)/MANIFEST.new && \
+	  mv $(HANDOFF)/MANIFEST.new $(HANDOFF)/MANIFEST && echo "spare-report: also in $(HANDOFF), MANIFEST listed anew"; \
+	else echo "spare-report: $(HANDOFF) left as it is (no MANIFEST there, or SPARE_LEVELS is not slice and top)"; fi
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------

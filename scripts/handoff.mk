@@ -38,6 +38,11 @@ HANDOFF_FILES = \
 # The flat timing reports must be newer than every netlist and SPEF they time.
 HANDOFF_TIMED = $(foreach dir,$(HANDOFF_TOP) $(HANDOFF_SLICE),$(addprefix $(dir)/,6_final.v 6_final_slow.spef 6_final_fast.spef))
 
+# handoff_list: size, sha256 and name of every file of the current folder
+# but MANIFEST, in name order, one a line
+handoff_list = for name in $$(LC_ALL=C ls | grep -vx MANIFEST); do \
+  printf '%12d  %s  %s\n' $$(stat -c %s $$name) $$(sha256sum $$name | cut -c1-64) $$name; done
+
 .PHONY: handoff handoff-collect handoff-check-sdc handoff-replay handoff-replay-top handoff-replay-tests
 
 # ----------------------------------------------------------------------------
@@ -181,12 +186,14 @@ handoff-collect:
 	  --lef $(HANDOFF)/dbf_slice.lef -o $(HANDOFF)/dbf_slice_port_budget.txt
 	cp scripts/handoff/README.txt $(HANDOFF)/README.txt
 
+	python3 scripts/spare_report.py $(foreach level,slice top,$(spare_views_$(level))) -o $(HANDOFF)/spare_report.rst
+	@cmp -s $(HANDOFF)/spare_report.rst $(SPARE_REPORT) || \
+	  echo "handoff: $(SPARE_REPORT) differs from this build's spare report (make spare-report, then commit it)"
+
 	@empty=$$(find $(HANDOFF) -type f -empty); test -z "$$empty" || { echo "handoff: empty $$empty"; exit 1; }
 	@commit=$$(git rev-parse --short HEAD 2>/dev/null || echo unknown); \
 	  test -z "$$(git status --porcelain --untracked-files=no 2>/dev/null)" || commit="$$commit with local changes"; \
-	  cd $(HANDOFF) && names=$$(LC_ALL=C ls) && { \
+	  cd $(HANDOFF) && { \
 	    echo "# Aurochs-DBF hand-off, commit $$commit: bytes, sha256, file"; \
-	    for name in $$names; do \
-	      printf '%12d  %s  %s\n' $$(stat -c %s $$name) $$(sha256sum $$name | cut -c1-64) $$name; \
-	    done; } > MANIFEST
+	    $(handoff_list); } > MANIFEST
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/MANIFEST) - 1)) files and MANIFEST in $(HANDOFF)"
