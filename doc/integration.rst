@@ -540,10 +540,10 @@ of every cluster and the registers that it lies beside. Each spare gate has
 every input on a tie cell of its own cluster and its output open. The spare
 flops (``SDFHx1``) have D on the cluster's low tie, are clocked by ``clk``
 (``hclk`` in the die's cluster ``ahb``) outside every clock gate, and sit in
-the scan chains of their clock, so they count in the chain lengths of
-section 6. The spares are fixed in place and named
-``spare_CLUSTER_KIND_N``, their tie nets ``spare_CLUSTER_tielo`` and
-``spare_CLUSTER_tiehi``.
+the scan chains of their clock, which they lengthen (section 6 gives the
+lengths of release 1.2, before the spares). The spares are fixed in place
+and named ``spare_CLUSTER_KIND_N``, their tie nets ``spare_CLUSTER_tielo``
+and ``spare_CLUSTER_tiehi``.
 
 The spare report, ``doc/spare_report.rst``, lists each cluster of each
 level's final database: its box, tie nets, flop clock and mix, with the

@@ -90,8 +90,8 @@ def level_section(level):
     spare_placed = sum(1 for _, _, component in spares.values() if component.status in ("PLACED", "FIXED"))
     lines += paragraph(f"{number(total)} spare cells in {len(clusters)} clusters, {total_area:.2f} um² of cell "
                        f"area. They are {100 * spare_placed / len(placed):.2f}% of the level's "
-                       f"{number(len(placed))} placed logic cells (standard cells less taps, fillers and decaps, "
-                       f"the spares included) and {100 * total_area / placed_area:.2f}% of their "
+                       f"{number(len(placed))} placed logic cells of its own (standard cells less taps, fillers and "
+                       f"decaps, the spares included; blocks and macros not counted) and {100 * total_area / placed_area:.2f}% of their "
                        f"{placed_area:,.2f} um².")
 
     # Clusters: clock, box, ties
@@ -149,6 +149,25 @@ def level_section(level):
     return lines
 
 
+def die_totals(levels):
+    """Spares of the whole die, when the report holds a level and the levels it instantiates."""
+    by_name = {level.name: level for level in levels}
+    lines = []
+    for level in levels:
+        copies = Counter(instance.master for instance in level.netlist.instances if instance.master in by_name)
+        if not copies:
+            continue
+        parts = [f"{count} x {number(len(by_name[name].layout_spares()))} in ``{name}``"
+                 for name, count in sorted(copies.items())]
+        total = len(level.layout_spares()) + sum(count * len(by_name[name].layout_spares())
+                                                 for name, count in copies.items())
+        title = f"{level.name} with its blocks"
+        lines += [title, "-" * len(title), ""]
+        lines += paragraph(f"``{level.name}`` with its blocks holds {number(total)} spare cells: "
+                           f"{number(len(level.layout_spares()))} at its own level and {', '.join(parts)}.")
+    return lines
+
+
 def main():
     argv = sys.argv[1:]
     output = None
@@ -179,6 +198,7 @@ def main():
                        "lists them.")
     for level in levels:
         lines += level_section(level)
+    lines += die_totals(levels)
     text = "\n".join(lines).rstrip() + "\n"
     if output:
         Path(output).write_text(text)

@@ -311,6 +311,10 @@ class Level:
         self.references = gds_references(gds, name, wanted, self.layout.units)
         self.stages = defaultdict(list)
 
+    def layout_spares(self):
+        """Names of the spare_* components of the DEF."""
+        return [name for name in self.components if name.startswith("spare_")]
+
     # ------------------------------------------------------------------------
 
     def check(self):
