@@ -1069,6 +1069,129 @@ The notch is 0.4 of the die height, 124.42 um, rounded up to the 0.27 um
 rows. The routed slice holds 52.8% of its core on this outline.
 
 
+10.3 Spare Cells
+----------------
+
+Both levels carry spare cells in their base layers, so that a functional
+fix after release can be made in the metal and via layers alone. Spares sit
+in clusters, one for each unit in which a later fix is most likely to land,
+and every cluster holds the same mix at its level. A fix of a register field
+needs one flop a bit and a two-way select in front of it, so flops and
+AND-OR gates make up most of each cluster. The following table gives the mix
+and the reason for each kind.
+
+========  =======================  =====  =====  ===============================================
+Kind      Cell                     Slice  Top    Reason
+========  =======================  =====  =====  ===============================================
+flop      ``SDFHx1_ASAP7_75t_R``   12     4      one bit of a new or widened register field,
+                                                 the scan flop that the scan swap uses
+mux       ``AO22x1_ASAP7_75t_R``   12     4      the two-way select in front of each flop, also
+                                                 any AND-OR term
+nand      ``NAND2x1_ASAP7_75t_R``  8      1      decode and gating terms; with one input cut
+                                                 from its high tie it inverts the other
+nor       ``NOR2x1_ASAP7_75t_R``   8      1      decode terms; with one input cut from its low
+                                                 tie it inverts the other
+inv       ``INVx1_ASAP7_75t_R``    8      1      polarity of an enable or a select
+buf       ``BUFx2_ASAP7_75t_R``    4      1      a drive or a hold delay on a rerouted net
+xor       ``XOR2x1_ASAP7_75t_R``   4      1      a compare or a parity bit
+tielo     ``TIELOx1_ASAP7_75t_R``  1      1      holds the flops' data inputs and the inputs of
+                                                 every gate but the NANDs
+tiehi     ``TIEHIx1_ASAP7_75t_R``  1      1      holds the NANDs' inputs
+========  =======================  =====  =====  ===============================================
+
+The drive strengths are those that synthesis uses, not the kit's smallest
+cells, which the flow keeps out of repair.
+
+10.3.1 Count and Area
+~~~~~~~~~~~~~~~~~~~~~
+
+The slice takes five clusters of 58 cells and the top seven clusters of 15.
+The following table sets each level's spares against its placed cells and
+its room.
+
+======  ========  ==========  ===============  ===============  ============================
+Level   Clusters  Spares      Area             Share of placed  Room
+======  ========  ==========  ===============  ===============  ============================
+slice   5         290 cells   43.9 um²         0.9% of cells,   about 156 um² to the 54%
+                  (60 flops)                   0.8% of area     ceiling of the routed band
+top     7         105 cells   17.8 um²         1.3% of cells,   no band
+                  (28 flops)                   1.3% of area
+======  ========  ==========  ===============  ===============  ============================
+
+The routed slice of release 1.2 held 53.3% of its 21,972 um² core. The spares
+add 0.2 points, and their 60 flops a few clock buffers, so the routed slice
+stays inside its 52% to 54% band with about 0.5 points left for repair. The
+placed cells of each level are those of its placement before the spares
+(31,242 in the slice and 7,809 at the top, in the placements of the release 1.3 layouts).
+
+10.3.2 Places
+~~~~~~~~~~~~~
+
+A cluster's box is placed as near as the floorplan allows to the centroid of
+the registers that it serves, found by name in the placed database after the
+first global placement. The box is 8.64 x 2.16 um (8 rows) in the slice and
+5.40 x 1.08 um (4 rows) at the top. It keeps 10 um from every macro and
+hardened block and stays off every placement blockage, so no box lies in a
+channel, a halo, over the PHY or between an SRAM and the logic at its pins.
+Within its box, the cells are placed on free sites with one site between
+them, and held fixed from then on. The clusters are given in the following
+tables. The boxes that the stage found are listed in the spare report of the
+hand-off (doc/spare_report.rst).
+
+========  ==============================  =========================================
+Cluster   Registers served (slice)        Unit
+========  ==============================  =========================================
+cfg       ``u_cfg.*``                     configuration port
+out       ``u_out.*``                     output unit
+slotbuf   ``u_slot_buffer.*``             slot buffer
+mac       ``u_mac`` control: cycle,       weight MAC control
+          stage, run and read state
+filter    ``u_filter`` control: stage,    filter control
+          read, history and frame state
+========  ==============================  =========================================
+
+========  ==============================  =========================================
+Cluster   Registers served (top)          Unit
+========  ==============================  =========================================
+carrier   ``u_carrier_in.*``              carrier input
+turn      ``u_corner_turn.*``             corner-turn control
+slotmap   ``u_slot_map.*``                slot map
+bcast     ``u_broadcast.*``               broadcast
+cfg       ``u_config.*``                  configuration slave, ``clk`` side
+ahb       ``u_ahb_slave.*``               configuration slave, ``hclk`` side
+output    ``u_output_pack.*``             output stages
+========  ==============================  =========================================
+
+10.3.3 Connections
+~~~~~~~~~~~~~~~~~~
+
+Each spare flop is clocked from the root net of its cluster's clock (``clk``,
+or ``hclk`` for the ``ahb`` cluster), so the tree builder puts it on the
+ungated tree and a fix gets a clocked register without new clock wiring.
+Spare flops are scan flops stitched into their clock's chains from the start,
+with the scan enable on ``scan_en`` and only the data input on the low tie.
+A scan flop whose scan inputs were tied would hold the rest of its chain
+constant in shift, and one stitched in later by metal would flip the chain's
+polarity at ``scan_out`` (the cell has only an inverted output) and change its
+length against the stitch's record. The scan shift checks therefore count
+the spares in their chains' lengths.
+
+The inputs of every spare gate are on a tie cell of its own cluster, and its
+output is open. Gates and ties are kept by dont_touch from resizing,
+buffering and removal. Spare flops are not dont_touch, because the tree
+builder must connect their clock pins.
+
+10.3.4 Metal-Only Fixes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix takes a spare by cutting its input from the tie net and joining its
+pins to the nets of the fix, on the routed database. Only incremental global
+and detailed routing, extraction and the GDS run then. Placement, the tree,
+repair and fill do not, so every cell keeps its master and its place, and the
+base layers stay as released. The metal-only ECO stage reads a change list
+of cuts and joins, routes them and reads every connection back. Sign-off
+then holds the base layers against the released DEF with its frozen check.
+
 
 11 Power Plan
 =============
