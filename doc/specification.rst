@@ -1131,8 +1131,9 @@ A cluster's box is placed as near as the floorplan allows to the centroid of
 the registers that it serves, found by name in the placed database after the
 first global placement. The box is 8.64 x 2.16 um (8 rows) in the slice and
 5.40 x 1.08 um (4 rows) at the top. It keeps 10 um from every macro and
-hardened block and stays off every placement blockage, so no box lies in a
-channel, a halo, over the PHY or between an SRAM and the logic at its pins.
+hardened block, 15 um from the pin edge of every SRAM, and stays off every
+placement blockage, so no box lies in a channel, a halo, over the PHY or
+between an SRAM and the logic at its pins.
 Within its box, the cells are placed on free sites with one site between
 them, and held fixed from then on. The clusters are given in the following
 tables. The boxes that the stage found are listed in the spare report of the

@@ -43,12 +43,13 @@ foreach line [split [read $plan] "\n"] {
     cell    { lappend mix [lrange $words 1 4] }
     box     { lassign [lrange $words 1 2] box_width box_height }
     keepout { set keepout [lindex $words 1] }
+    pin_keepout { set pin_keepout [lindex $words 1]; set pin_masters [lrange $words 2 end] }
     cluster { lappend clusters [list [lindex $words 1] [lindex $words 2] [lrange $words 3 end]] }
     default { error "spares: unknown line in $plan_file: $line" }
   }
 }
 close $plan
-foreach name {box_width box_height keepout} {
+foreach name {box_width box_height keepout pin_keepout} {
   if {![info exists $name]} { error "spares: $plan_file gives no $name" }
 }
 
@@ -60,13 +61,40 @@ proc to_um {value} { expr {double($value) / $::dbu} }
 # ----------------------------------------------------------------------------
 
 # Macros and hardened blocks with the keepout round them, and every placement
-# blockage as it stands.
+# blockage as it stands. An SRAM's pin edge gets the wider pin keepout, so
+# that no cluster stands in the logic at its pins.
 set keepouts {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   set box [$inst getBBox]
-  lappend keepouts [list [expr {[$box xMin] - [um $keepout]}] [expr {[$box yMin] - [um $keepout]}] \
-                         [expr {[$box xMax] + [um $keepout]}] [expr {[$box yMax] + [um $keepout]}]]
+  set margins [lrepeat 4 [um $keepout]]
+  set pin_macro 0
+  foreach pattern $pin_masters {
+    if {[string match $pattern [[$inst getMaster] getName]]} { set pin_macro 1 }
+  }
+  if {$pin_macro} {
+    set pins_x0 inf
+    set pins_y0 inf
+    set pins_x1 -inf
+    set pins_y1 -inf
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} { continue }
+      set pin [$iterm getBBox]
+      set pins_x0 [expr {min($pins_x0, [$pin xMin])}]
+      set pins_y0 [expr {min($pins_y0, [$pin yMin])}]
+      set pins_x1 [expr {max($pins_x1, [$pin xMax])}]
+      set pins_y1 [expr {max($pins_y1, [$pin yMax])}]
+    }
+    if {$pins_x1 - $pins_x0 < $pins_y1 - $pins_y0} {
+      set side [expr {$pins_x0 - [$box xMin] < [$box xMax] - $pins_x1 ? 0 : 2}]
+    } else {
+      set side [expr {$pins_y0 - [$box yMin] < [$box yMax] - $pins_y1 ? 1 : 3}]
+    }
+    lset margins $side [um $pin_keepout]
+  }
+  lassign $margins west south east north
+  lappend keepouts [list [expr {[$box xMin] - $west}] [expr {[$box yMin] - $south}] \
+                         [expr {[$box xMax] + $east}] [expr {[$box yMax] + $north}]]
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]

@@ -46,7 +46,7 @@ SHOWN = 10
 # ----------------------------------------------------------------------------
 
 class Plan:
-    """cell KIND MASTER COUNT TIE, box W H, keepout UM, cluster NAME CLOCK PATTERN..."""
+    """cell KIND MASTER COUNT TIE, box W H, keepout UM, pin_keepout UM MASTER..., cluster NAME CLOCK PATTERN..."""
 
     def __init__(self, path):
         self.path = Path(path)
@@ -54,6 +54,7 @@ class Plan:
         self.clusters = []
         self.box = None
         self.keepout = None
+        self.pin_keepout = None
         for number, line in enumerate(existing(path).read_text().splitlines(), 1):
             words = line.split("#", 1)[0].split()
             if not words:
@@ -64,6 +65,8 @@ class Plan:
                 self.box = (float(words[1]), float(words[2]))
             elif words[0] == "keepout" and len(words) == 2:
                 self.keepout = float(words[1])
+            elif words[0] == "pin_keepout" and len(words) >= 3:
+                self.pin_keepout = (float(words[1]), words[2:])
             elif words[0] == "cluster" and len(words) >= 4:
                 self.clusters.append((words[1], words[2], words[3:]))
             else:
