@@ -193,3 +193,25 @@ top-image: $(TOP_IMAGE)
 
 top-early: $(TOP_LAYOUT)/3_3_place.odb
 	$(SIGNOFF) run signoff/aurochs_dbf.toml --early $(TOP_LAYOUT)/3_3_place.def
+
+# ----------------------------------------------------------------------------
+# Spare clusters
+# ----------------------------------------------------------------------------
+
+SPARE_IMAGE_DIR ?= runs/images
+
+# spare_image LEVEL,DEF,RESOLUTION: the level's final layout with its spares
+define spare_image
+	@mkdir -p $(SPARE_IMAGE_DIR)
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(abspath flow) RESULTS_DIR=$(abspath $(dir $(2))) \
+	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) THREADS=$(THREADS) MACRO_LEF_DIR=$(abspath $(MACRO_LEF_DIR)) \
+	SLICE_VIEWS_DIR=$(abspath $(SLICE_VIEWS_DIR)) DEF_FILE=$(abspath $(2)) IMAGE_RESOLUTION=$(3) \
+	IMAGE_FILE=$(abspath $(SPARE_IMAGE_DIR))/$(1)_spares.png $(OPENROAD) -exit -no_init -no_splash \
+	  scripts/spare_image.tcl > $(BUILD)/$(1)_spare_image.log 2>&1 || { tail -20 $(BUILD)/$(1)_spare_image.log; exit 1; }
+	grep '^spare image' $(BUILD)/$(1)_spare_image.log
+endef
+
+.PHONY: spare-images
+spare-images:
+	$(call spare_image,dbf_slice,$(SLICE_DB_DIR)/6_final.def,0.1)
+	$(call spare_image,aurochs_dbf,$(TOP_OUT)/6_final.def,0.25)
