@@ -252,4 +252,5 @@ ci-check-tests:
 # ----------------------------------------------------------------------------
 
 include flow/aurochs_dbf.mk
+include flow/metal_eco.mk
 include scripts/checks.mk
