@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# ============================================================================
+# metal_eco_fails.sh : metal ECO read-back rejects spoilt connections
+# ============================================================================
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=$root/build/checks/tests/metal_eco
+changes=$root/tests/eco/dbf_slice.changes
+rm -rf "$work"
+mkdir -p "$work"
+cd "$root"
+
+# The first join of the slice's list is the one that the test modes spoil.
+pin=$(awk '$1 == "join" { print $2 "/" $3; exit }' "$changes")
+net=$(awk '$1 == "join" { print $4; exit }' "$changes")
+test -n "$pin" || { echo "metal_eco_fails: no join in $changes"; exit 1; }
+
+# run_stage CASE CHANGES TEST: the stage in a scratch folder of the case's
+# own, which is removed again once its log and result line are kept
+run_stage() {
+  local status=0
+  make --no-print-directory metal-eco LEVEL=dbf_slice ECO_DIR="$work/$1" ECO_CHANGES="$2" \
+    METAL_ECO_TEST="$3" > "$work/$1.log" 2>&1 || status=$?
+  cp "$work/$1/dbf_slice/metal_eco.log" "$work/$1.stage.log" 2>/dev/null || true
+  rm -rf "${work:?}/$1"
+  result=$(grep '^CHECK metal_eco' "$work/$1.stage.log" 2>/dev/null || true)
+  return $status
+}
+
+# expect_fail CASE CHANGES TEST REASON: the stage fails with REASON in its
+# result line
+expect_fail() {
+  if run_stage "$1" "$2" "$3"; then
+    echo "metal_eco_fails: $1 passed: $result"
+    exit 1
+  fi
+  if ! grep -qF -- "$4" <<< "$result"; then
+    echo "metal_eco_fails: $1 failed for another reason"
+    echo "${result:-no result line}"
+    tail -5 "$work/$1.log"
+    exit 1
+  fi
+  echo "metal_eco_fails: $1 rejected: $result"
+}
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+run_stage clean "$changes" "" || { echo "metal_eco_fails: the clean list failed: ${result:-no result line}"; exit 1; }
+grep -q '^CHECK metal_eco PASS' <<< "$result" || { echo "metal_eco_fails: no pass on the clean list"; exit 1; }
+
+inst=${pin%/*}
+awk -v inst="$inst" '$2 == inst && $3 != "" { $3 = "NOPIN" } { print }' "$changes" > "$work/no_pin.changes"
+expect_fail no_pin "$work/no_pin.changes" "" "has no pin NOPIN"
+
+expect_fail drop    "$changes" drop   "$pin is on no net, not on $net"
+expect_fail unwire  "$changes" unwire "no wire reaches $pin"
+expect_fail move    "$changes" move   "the first: $inst changed"
+
+echo "metal_eco_fails: missing pin, dropped pin, unwired pin and moved cell rejected"
