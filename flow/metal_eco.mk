@@ -10,7 +10,8 @@ ECO_DIR     ?= $(BUILD)/eco/$(LEVEL)
 ECO_OUT     := $(ECO_DIR)/$(LEVEL)
 ECO_LOG     := $(ECO_OUT)/metal_eco.log
 ECO_LEFS    := $(MACRO_LEF_COPIES:%=$(MACRO_LEF_DIR)/%.lef)
-ECO_STAGE   := ECO_CHANGES=$(abspath $(ECO_CHANGES)) $(if $(METAL_ECO_TEST),METAL_ECO_TEST=$(METAL_ECO_TEST))
+ECO_STAGE   := ECO_CHANGES=$(abspath $(ECO_CHANGES)) $(METAL_ECO_HOOK) \
+               $(if $(METAL_ECO_TEST),METAL_ECO_TEST=$(METAL_ECO_TEST))
 
 .PHONY: metal-eco
 
@@ -80,6 +81,6 @@ metal-eco:
 	cp $(ECO_NETLIST) $(ECO_OUT)/1_synth.v
 	$(if $(ECO_LEFS),cp $(ECO_LEFS) $(ECO_DIR)/macro_views/)
 	$(run_metal_eco)
-	grep -E '^(CHECK metal_eco|metal_eco: [0-9]+ nets rerouted)' $(ECO_LOG)
+	grep -E '^(CHECK metal_eco|metal_eco: [0-9]+ nets rerouted|metal_eco: whole-design)' $(ECO_LOG)
 	grep -A16 '^stage summary' $(ECO_LOG)
 	grep '^gds:' $(ECO_OUT)/6_gds.log

@@ -160,8 +160,18 @@ proc wire_signatures {} {
   return $signatures
 }
 
+# A hook may give the layout program's own check of the whole design's
+# wiring as the proc wiring_faults. Its count may not grow in the ECO.
+if {[info exists ::env(METAL_ECO_HOOK)]} {
+  source $::env(METAL_ECO_HOOK)
+}
+set wiring_check [llength [info procs wiring_faults]]
+
 set cells_before [cell_record]
 set wires_before [wire_signatures]
+if {$wiring_check} {
+  set wiring_before [wiring_faults]
+}
 
 # ----------------------------------------------------------------------------
 # Edit
@@ -530,6 +540,11 @@ foreach change $changes {
   }
 }
 
+if {$wiring_check} {
+  set wiring_after [wiring_faults]
+  puts "metal_eco: whole-design wiring faults: $wiring_before before, $wiring_after after"
+}
+
 set total [llength $changes]
 if {[llength $line_faults]} {
   fail [lindex $line_faults 0] $good $total
@@ -539,6 +554,9 @@ if {[llength $cell_faults]} {
 }
 if {$touched_markers} {
   fail "$touched_markers router markers on the changed nets, see [file tail $drc_report]" $good $total
+}
+if {$wiring_check && $wiring_after > $wiring_before} {
+  fail "the whole design's wiring faults grew from $wiring_before to $wiring_after" $good $total
 }
 puts "CHECK metal_eco PASS $good $total ([dict size $touched] nets changed and routed whole,\
   [llength $rerouted] nets rerouted, no cell changed)"
