@@ -57,6 +57,20 @@ expect_fail no_pin "$work/no_pin.changes" "" "has no pin NOPIN"
 
 expect_fail drop    "$changes" drop   "$pin is on no net, not on $net"
 expect_fail unwire  "$changes" unwire "no wire reaches $pin"
+
+# Where the layout program also checks the whole design's wiring, that check
+# must see the unwired pin too.
+counts=$(sed -n 's/^metal_eco: whole-design wiring faults: \([0-9]*\) before, \([0-9]*\) after$/\1 \2/p' \
+  "$work/unwire.stage.log")
+if [ -n "$counts" ]; then
+  read -r before after <<< "$counts"
+  if [ "$after" -le "$before" ]; then
+    echo "metal_eco_fails: the whole-design wiring check passed the unwired pin ($before before, $after after)"
+    exit 1
+  fi
+  echo "metal_eco_fails: unwire also rejected by the whole-design wiring check ($before before, $after after)"
+fi
+
 expect_fail move    "$changes" move   "the first: $inst changed"
 
 echo "metal_eco_fails: missing pin, dropped pin, unwired pin and moved cell rejected"
