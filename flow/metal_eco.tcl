@@ -352,6 +352,7 @@ dict for {name signature} $wires_after {
     lappend rerouted $name
   }
 }
+set changed 0
 set neighbours 0
 set clock_neighbours 0
 set stream [open $reports_dir/metal_eco_nets.rpt w]
@@ -361,6 +362,7 @@ foreach name $rerouted {
   set kind [string tolower [$net getSigType]]
   if {[dict exists $touched $name]} {
     set cause changed
+    incr changed
   } else {
     set cause neighbour
     incr neighbours
@@ -371,7 +373,7 @@ foreach name $rerouted {
   puts $stream [format "%-60s %-10s %s" $name $cause $kind]
 }
 close $stream
-puts "metal_eco: [llength $rerouted] nets rerouted, [dict size $touched] of them on the change list's pins,\
+puts "metal_eco: [llength $rerouted] nets rerouted, $changed of them on the change list's pins,\
   $neighbours neighbours ($clock_neighbours clock nets)"
 
 # ----------------------------------------------------------------------------
@@ -392,7 +394,8 @@ proc add_rect {layer rect node} {
 
 # Pieces of metal of a net. Each pin and each wire shape is a node, a via
 # holds its two metal layers, and nodes whose shapes on one layer touch are
-# joined. Returns the piece of each pin, and the wire shapes of each piece.
+# joined. Returns the piece of each pin, and the count of wire shapes in
+# each piece.
 proc net_pieces {net} {
   array unset ::parent
   set ::rects [dict create]
