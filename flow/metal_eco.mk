@@ -84,3 +84,9 @@ metal-eco:
 	grep -E '^(CHECK metal_eco|metal_eco: [0-9]+ nets rerouted|metal_eco: whole-design)' $(ECO_LOG)
 	grep -A16 '^stage summary' $(ECO_LOG)
 	grep '^gds:' $(ECO_OUT)/6_gds.log
+
+# The read-back check's failure test needs the routed slice, which CI does
+# not build, so it stands apart from test-checks.
+.PHONY: test-metal-eco
+test-metal-eco:
+	bash tests/scripts/metal_eco_fails.sh
