@@ -14,7 +14,8 @@ it. Each finding below was fixed in the plan, or kept with a written reason,
 and no requirement was eased. Rows R1 to R13 come from the first review and
 rows S1 to S4 from a second review of the corrected plan. Rows P1 to P5
 come from the review of the plan for power at the operating point and clock
-gating of release 1.2. Bench runs are selected with ``+test=NAME``.
+gating of release 1.2, and rows E1 to E5 from the review of the spare-cell
+plan of release 1.3 and its proof by a metal-only change. Bench runs are selected with ``+test=NAME``.
 
 The findings are given in the following table.
 
@@ -209,3 +210,50 @@ The findings are given in the following table.
        reports the drop, and the slow corner's 10% supply reduction lies
        outside it. The specification, section 11, now states it so.
      - sign-off ``ir`` at both levels, ``make check-phy-ir``
+   * - E1
+     - The stitch takes every scan flop into a chain, so a spare scan flop
+       whose scan input and enable were tied would fail the spare check or
+       hold the rest of its chain constant in shift. One stitched in later by
+       metal would flip the chain's polarity at ``scan_out`` and change its
+       length against the stitch's record.
+     - high
+     - Spare flops are stitched into their clock's chains from the start,
+       with the scan enable on ``scan_en`` and only the data input tied
+       (specification, section 10.3.3).
+     - ``make check-spares``, ``make check-scan-shift`` and
+       ``make check-scan-shift-die`` with the spares in the chains' lengths
+   * - E2
+     - With the spares' outputs still unloaded, an ECO stage that makes no
+       connection passes frozen, equivalence, routing, DRC, LVS and timing.
+     - high
+     - The stage reads every connection of its change list back from the
+       routed database and fails unless each is made and routed.
+     - the read-back check of the metal-only ECO stage, seen to fail
+       (``tests/scripts/metal_eco_fails.sh``)
+   * - E3
+     - An incremental route also moves neighbouring wires and clock trunks,
+       so a claim that only the touched nets change would be false, and moved
+       trunks shift the slice's hold and the flat figures.
+     - medium
+     - The stage reports the rerouted nets against the touched ones, and the
+       scratch layout's timing and the flat timing are judged again. The
+       frozen start is the signed-off final DEF.
+     - the scratch proof's sign-off run and ``make check-flat-timing``
+       (run record "Release 1.3 Sign-Off Run")
+   * - E4
+     - A pending row gives SIGNOFF OPEN, which blocks a release, while spares
+       need no sign-off entry.
+     - medium
+     - A tripped item means that the spares were built wrong, and the build is
+       mended. A genuine structure item would take an allow entry with its
+       reason.
+     - SIGNOFF PASS and release PASS of both levels (run record "Release
+       1.3 Sign-Off Run")
+   * - E5
+     - The routed slice holds 53.3% and its band ends at 54%, so 2% of its
+       placed cells sized for register fixes, about 143 um², would not fit
+       with the new clock sinks and repair.
+     - medium
+     - The slice takes about 1% of its placed cells (under 80 um²) and the
+       top 1% to 2% (specification, section 10.3.1).
+     - ``make check-utilization-placed`` and ``make check-utilization-routed``

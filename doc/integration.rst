@@ -20,7 +20,7 @@ copies of the hardened partition ``dbf_slice`` (``u_slice0`` to ``u_slice3``,
 eight elements each) and the PHY black box ``element_phy`` (``u_phy``). The
 design values below follow the outline derived at RTL freeze (Aurochs-DBF
 Design Specification, section 10.2). Measured figures come from the
-sign-off run of release 1.2 (commit 578752e, run record "Release 1.2
+sign-off run of release 1.3 (commit 69dd65e, run record "Release 1.3
 Sign-Off Run") and from the layouts that it built, unless a figure names
 another run.
 
@@ -131,21 +131,21 @@ list (``signoff/aurochs_dbf.sources.toml``). The static drop of 3% per rail
 of the nominal 0.7 V supply is shared between the levels, because their
 drops add (design specification, section 11). It is judged at the power of
 full traffic. The following table gives the shares and the drop measured in
-the sign-off run of release 1.2.
+the sign-off run of release 1.3.
 
 ===================  =====  ========  ==================================================
 Part                 Share  Drop      Measured
 ===================  =====  ========  ==================================================
-inside a slice       1.0%   6.3 mV    0.71% VDD, 0.56% VSS
-top grid             2.0%   12.6 mV   1.56% VDD, 1.57% VSS
+inside a slice       1.0%   6.3 mV    0.65% VDD, 0.57% VSS
+top grid             2.0%   12.6 mV   1.57% VDD, 1.57% VSS
 total per rail       3.0%   18.9 mV
 at the PHY's pins    1.5%   9.45 mV   0.64% VDD, 0.76% VSS
 ===================  =====  ========  ==================================================
 
 At the idle point (configuration active, output live, no carrier samples)
-the drop is 0.65% and 0.56% inside a slice, 1.22% and 1.55% on the top grid
-and 0.64% and 0.76% at the PHY's pins (run record "Power at the Operating
-Point and Clock Gating", section 4).
+the drop is 0.65% and 0.56% inside a slice, 1.23% and 1.55% on the top grid
+and 0.64% and 0.76% at the PHY's pins (run record "Release 1.3 Sign-Off
+Run", section 6).
 
 The PHY draws 35 mW / 0.7 V = 50 mA from each rail over 5,760 um², about
 four times the density of the rest of the die, so it has a supply of its
@@ -183,17 +183,17 @@ integrated clock gate (``ICGx1_ASAP7_75t_R``): 17 gates in each slice over
 1,434 of its 7,908 registers and 47 at the top over 2,048 of its 2,597
 (design specification, section 8). ``scan_en`` holds every gate open. Each
 slice's own tree lies inside its timing views. ``clk`` reaches the slice
-pins at 151.5 to 168.6 ps late at SS and 76.3 to 90.2 ps early at FF, as
-``make clock-report`` gave them for the layouts of release 1.2 (run record
-"Power at the Operating Point and Clock Gating", section 3).
+pins at 165.5 to 173.3 ps late at SS and 89.9 to 93.7 ps early at FF, as
+``make clock-report`` gave them for the layouts of release 1.3 (run record
+"Release 1.3 Sign-Off Run", section 6).
 
 The PHY's ``clk`` pin is fed from the ``clk`` port by a chain of four
 buffers of its own, ahead of the tree's root and kept out of repair, so that
 it leads the registers that drive ``tx_data`` and ``tx_ctrl``. The PHY adds
 60 ps of insertion at every corner while the tree shrinks at FF, so the lead
 must be at least 60 ps at FF (design specification, section 12.2). It is
-196.3 ps at SS and 127.2 ps at FF in flat timing of the layouts of
-release 1.2.
+206.6 ps at SS and 137.3 ps at FF in flat timing of the layouts of
+release 1.3.
 
 Each reset is active low, asserted asynchronously and sampled as data by a
 two-flop synchronizer in its own domain, so its clock must run while it is
@@ -281,30 +281,30 @@ the PHY is three cycles (limit 4). The first word of frame 0 of a block that
 is broadcast from the boundary after edge ``B`` is captured at edge
 ``B + 674`` (``BOUNDARY_TO_PHY_CYCLES``). The following table gives the PHY
 interface timing from flat timing of both levels (``make check-flat-timing``)
-on the layouts of release 1.2.
+on the layouts of release 1.3.
 
 ===========================================  ==============  ==============================================
 Figure                                       Limit           Measured
 ===========================================  ==============  ==============================================
 stages from each slice output to the PHY     at most 4       3, all four slices
-setup at the PHY pins, SS                    0 ps or more    +378.4 ps
-hold at the PHY pins, FF                     0 ps or more    +78.7 ps
-PHY clock lead, FF                           at least 60 ps  127.2 ps
+setup at the PHY pins, SS                    0 ps or more    +375.0 ps
+hold at the PHY pins, FF                     0 ps or more    +95.8 ps
+PHY clock lead, FF                           at least 60 ps  137.3 ps
 ===========================================  ==============  ==============================================
 
 The setup and hold rows read the data sheet's 90 ps and 30 ps at the PHY's
 capture flop, 60 ps behind the ``clk`` pin, as the views do (Element PHY
 Views, section 2.1). Read at the pin instead, with the insertion for clock
 balancing only, both slacks move by 60 ps. The following table gives both
-readings, from flat timing on the release 1.2 layouts (run record "Release
-1.2 Sign-Off Run"); the second row is the first less 60 ps for setup and
+readings, from flat timing on the release 1.3 layouts (run record "Release
+1.3 Sign-Off Run"); the second row is the first less 60 ps for setup and
 plus 60 ps for hold.
 
 =================================  ===========  ===========
 Reading of the data sheet          Setup, SS    Hold, FF
 =================================  ===========  ===========
-at the capture flop (the views)    +378.4 ps    +78.7 ps
-at the ``clk`` pin                 +318.4 ps    +138.7 ps
+at the capture flop (the views)    +375.0 ps    +95.8 ps
+at the ``clk`` pin                 +315.0 ps    +155.8 ps
 =================================  ===========  ===========
 
 
@@ -321,12 +321,12 @@ following table gives them.
 =======  ============================  =======  ================================================================
 Chain    Flops                         Clock    Length
 =======  ============================  =======  ================================================================
-0, 1     ``u_slice0`` chains 0 and 1   clk      3,954 each
+0, 1     ``u_slice0`` chains 0 and 1   clk      3,984 each, with the 60 spare flops
 2, 3     ``u_slice1`` chains 0 and 1   clk      as chains 0 and 1
 4, 5     ``u_slice2`` chains 0 and 1   clk      as chains 0 and 1
 6, 7     ``u_slice3`` chains 0 and 1   clk      as chains 0 and 1
-8, 9     top level, ``clk`` domain     clk      1,202 each
-10       top level, ``hclk`` domain    hclk     193
+8, 9     top level, ``clk`` domain     clk      1,214 each, with the 24 spare flops
+10       top level, ``hclk`` domain    hclk     197, with the 4 spare flops
 =======  ============================  =======  ================================================================
 
 Chains 0 to 7 run from the die ports straight into the slices, with no top
@@ -391,16 +391,16 @@ The following figures and views are not final.
   are empty in both GDS files, and LVS on ASAP7 traces metal and pins only.
 * DRC windows. Sign-off runs the DRC deck on a fifth of the 10 um windows, as
   the sign-off tool chooses for dies of this size: 308 of 1,536 at the top
-  and 52 of 256 in the slice in the sign-off run of release 1.2 (run record
-  "Release 1.2 Sign-Off Run"). The windows drawn were not checked to include
+  and 52 of 256 in the slice in the sign-off run of release 1.3 (run record
+  "Release 1.3 Sign-Off Run"). The windows drawn were not checked to include
   the slot-map and PHY areas.
 * Power. Sign-off estimates power at TT from the simulated activity of 16
   frames of full traffic, the operating point, with the macro figures of
-  section 3: 63.5 mW a slice and 335.5 mW for the die with the four slices
-  and the PHY (run record "Release 1.2 Sign-Off Run"). At the idle point,
+  section 3: 64.0 mW a slice and 337.5 mW for the die with the four slices
+  and the PHY (run record "Release 1.3 Sign-Off Run"). At the idle point,
   configuration active and output live with no carrier samples, the figures
-  are 49.7 mW and 279.0 mW (run record "Power at the Operating Point and
-  Clock Gating", section 4). The die counts each slice copy with the slice's
+  are 50.0 mW and 280.3 mW (run record "Release 1.3 Sign-Off Run", section
+  6). The die counts each slice copy with the slice's
   figure at the same point. No figure was measured on silicon.
 * Parasitics. ASAP7 has one set of extraction rules, so the SS, TT and FF
   parasitics come from one extraction and the corners differ by their Liberty
@@ -473,9 +473,9 @@ The collection makes the following checks on the way.
   the layout's own extraction rather than sign-off's, and because the die
   counts its ``clk`` ports from the mean arrival of all its registers and
   sign-off from that of the top's registers alone, which came about 28 ps
-  later at SS in release 1.1. In release 1.2 the second session's figures
-  lay up to 58.1 ps from sign-off's (output setup at SS; run record
-  "Release 1.2 Sign-Off Run", section 3). The report is read from ``build/signoff/aurochs_dbf``, and
+  later at SS in release 1.1. In release 1.3 the second session's figures
+  lay up to 65.4 ps from sign-off's (output setup at SS; run record
+  "Release 1.3 Sign-Off Run", section 6). The report is read from ``build/signoff/aurochs_dbf``, and
   ``TOP_SIGNOFF=FOLDER`` names another sign-off run of the same layout.
 * The PHY views are written again from the data-sheet table of the PHY
   views document and must match the views that both layouts used.
@@ -493,26 +493,26 @@ in ``FOLDER``, and ``HANDOFF=FOLDER`` moves the output.
 
 The die's port budgets count from the register nearest the mean ``clk``
 arrival of all the die's registers, the slices' included, as flat timing
-finds it. In release 1.2 that register lies inside ``u_slice2`` (it was inside
-``u_slice3`` in release 1.1), so a session that reads the slices as their
+finds it. In release 1.3 that register lies inside ``u_slice3`` (it was inside
+``u_slice2`` in release 1.2), so a session that reads the slices as their
 Liberty views has no such pin. The die's SDC therefore counts
 the ``clk`` port delays from the last top-level pin on the register's clock
-path (``clkbuf_leaf_2_clk/A`` in the layout of release 1.2), and adds the
+path (``clkbuf_leaf_1_clk/A`` in the layout of release 1.3), and adds the
 rest of that path as a figure for each corner. The hand-off step finds the
 pin anew for each layout. A session that holds the register itself, flat
 with the slices' netlists, counts from the register instead, with no added
 figure. The session names its corner in the Tcl variable
 ``aurochs_dbf_corner`` (``ss``, ``tt`` or ``ff``) before it reads the file,
 which stops with an error otherwise. The following table gives the figures of
-release 1.2, from ``make handoff`` on the build of its sign-off run (run
-record "Release 1.2 Sign-Off Run", section 3).
+release 1.3, from ``make handoff`` on the build of its sign-off run (run
+record "Release 1.3 Sign-Off Run", section 6).
 
 ======  ==========  ==========
 Corner  Early       Late
 ======  ==========  ==========
-ss      219.281 ps  259.430 ps
-tt      166.814 ps  195.940 ps
-ff      138.001 ps  160.988 ps
+ss      208.501 ps  243.985 ps
+tt      157.232 ps  182.901 ps
+ff      128.202 ps  148.196 ps
 ======  ==========  ==========
 
 An input delay adds the late figure to its ``-max`` value and the early one
@@ -540,8 +540,8 @@ of every cluster and the registers that it lies beside. Each spare gate has
 every input on a tie cell of its own cluster and its output open. The spare
 flops (``SDFHx1``) have D on the cluster's low tie, are clocked by ``clk``
 (``hclk`` in the die's cluster ``ahb``) outside every clock gate, and sit in
-the scan chains of their clock, which they lengthen (section 6 gives the
-lengths of release 1.2, before the spares). The spares are fixed in place
+the scan chains of their clock, whose lengths in section 6 count them. The
+spares are fixed in place
 and named ``spare_CLUSTER_KIND_N``, their tie nets ``spare_CLUSTER_tielo``
 and ``spare_CLUSTER_tiehi``.
 
@@ -553,19 +553,33 @@ writes it from the build. ``make handoff`` writes it anew into the folder as
 committed file differs. ``make check-spares`` checks every spare of both
 plans in the final netlist, DEF and GDS.
 
+A metal-only fix takes spares by a change list of cuts and joins on named
+spare pins and nets. ``make metal-eco LEVEL=LEVEL ECO_CHANGES=FILE`` makes
+them on a scratch copy of the level's signed-off database with incremental
+routing alone, fails if any cell moves, changes or appears, reads every
+connection back, and writes the database, netlist, parasitics and GDS of the
+change. Sign-off then holds the base layers against the released DEF with
+its frozen check (``tests/eco/LEVEL.eco.toml``). The function-neutral trial
+of release 1.3 is in run record "Release 1.3 Sign-Off Run", section 5.
+
 
 10 Runs
 =======
 
-One clean ``make signoff`` of commit 578752e built both levels of this
-outline from their sources, signed each off whole and ran the project's
-checks (run record "Release 1.2 Sign-Off Run"). It gave SIGNOFF PASS at both
-levels, and every project check passed, among them flat timing of both
-levels (setup +27.0 ps at SS, hold +8.8 ps at FF), the scan shift through
-all eleven chains of the die and the check that no SRAM clock pin lies
+One clean ``make signoff`` of commit 69dd65e built both levels of this
+outline from their sources, with their spare cells, signed each off whole
+and ran the project's checks (run record "Release 1.3 Sign-Off Run"). It
+gave SIGNOFF PASS at both levels, and every project check passed, among
+them flat timing of both levels (setup +26.3 ps at SS, hold +10.5 ps at
+FF), the scan shift through all eleven chains of the die with the spare
+flops in them, the spare check and the check that no SRAM clock pin lies
 behind a clock gate. ``signoff run --release`` passed at both levels on the
 same build. The slice is signed off with its own testbench at its ports,
 which caught 26 of 30 drawn mutants and 17 of 20 in control logic.
+
+Release 1.2 (commit 578752e, run record "Release 1.2 Sign-Off Run") built
+the same outline and RTL without the spare cells; it too gave SIGNOFF PASS
+at both levels.
 
 Release 1.1 (commit 9957db1, run record "Release 1.1 Sign-Off Run") built
 the same outline without the clock gating and took its power from the

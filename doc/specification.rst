@@ -1120,9 +1120,10 @@ top     7         105 cells   17.8 um²         1.3% of cells,   no band
 
 The routed slice of release 1.2 held 53.3% of its 21,972 um² core. The spares
 add 0.2 points, and their 60 flops a few clock buffers, so the routed slice
-stays inside its 52% to 54% band with about 0.5 points left for repair. The
-placed cells of each level are those of its placement before the spares
-(31,242 in the slice and 7,809 at the top, in the placements of the release 1.3 layouts).
+stays inside its 52% to 54% band with the rest of the room left for repair.
+The placed cells of each level are those of its placement less the spares
+(31,270 in the slice and 7,802 at the top in release 1.3). The routed slice
+of release 1.3 holds 53.7% (run record "Release 1.3 Sign-Off Run").
 
 10.3.2 Places
 ~~~~~~~~~~~~~
@@ -1136,8 +1137,8 @@ placement blockage, so no box lies in a channel, a halo, over the PHY or
 between an SRAM and the logic at its pins.
 Within its box, the cells are placed on free sites with one site between
 them, and held fixed from then on. The clusters are given in the following
-tables. The boxes that the stage found are listed in the spare report of the
-hand-off (doc/spare_report.rst).
+tables. The boxes that the stage found are listed in the spare report,
+which the hand-off carries.
 
 ========  ==============================  =========================================
 Cluster   Registers served (slice)        Unit

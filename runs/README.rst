@@ -40,6 +40,8 @@ release 1.1 slice  dbf_slice     sign-off   +31.5     0          +8.7       1   
 release 1.1 top    aurochs_dbf   sign-off   +212.3    0          +10.0      0         0         1,596.1     release11.rst
 release 1.2 slice  dbf_slice     sign-off   +23.6     0          +8.0       1         0         5,389.4     release12.rst
 release 1.2 top    aurochs_dbf   sign-off   +201.3    0          +8.6       2         0         1,605.7     release12.rst
+release 1.3 slice  dbf_slice     sign-off   +17.0     0          +8.1       0         0         5,476.5     release13.rst
+release 1.3 top    aurochs_dbf   sign-off   +216.6    0          +10.1      0         0         1,608.3     release13.rst
 =================  ============  =========  ========  =========  =========  ========  ========  ==========  ========================
 
 Area is the standard-cell area without taps, fill and macros. The synthesis
@@ -55,5 +57,9 @@ followed it in ``handoff.rst``, and the time of the CI steps in ``ci.rst``.
 The power at the operating and idle points and the clock gating of release
 1.2 are in ``power12.rst``, and the sign-off run of release 1.2 in
 ``release12.rst``. Overflow in the release 1.2 rows is the global router's
-last count: one track on one edge in the slice, two tracks on two edges at
-the top.
+last printed count: one track on one edge in the slice, two tracks on two
+edges at the top. That count comes before the router's extra rounds, after
+which both routes ended with none. From release 1.3 the global-route stage
+gives the overflow at which each of its routes ends, and the release 1.3
+rows take the last of them. The sign-off run of release 1.3, the first with
+spare cells, is in ``release13.rst``.

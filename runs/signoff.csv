@@ -1,29 +1,29 @@
 name,figure,value
 aurochs_dbf,bench_element_msps,125
-aurochs_dbf,cell_area_um2,1605.72
+aurochs_dbf,cell_area_um2,1608.33
 aurochs_dbf,core_area_um2,146460
 aurochs_dbf,die_area_um2,146714
 aurochs_dbf,excepted_endpoints,324
 aurochs_dbf,exceptions,10
-aurochs_dbf,hold_slack_ns,0.008588
+aurochs_dbf,hold_slack_ns,0.010101
 aurochs_dbf,max_delays_ns,1
 aurochs_dbf,period_ns,1
-aurochs_dbf,power_mw,335.638
-aurochs_dbf,setup_slack_ns,0.201285
+aurochs_dbf,power_mw,337.48
+aurochs_dbf,setup_slack_ns,0.216576
 aurochs_dbf,synth_cells,6252
-aurochs_dbf,timed_endpoints,12646
-aurochs_dbf,wire_length_um,161710
+aurochs_dbf,timed_endpoints,12702
+aurochs_dbf,wire_length_um,160287
 dbf_slice,bench_cycles,49314
 dbf_slice,bench_element_msps,125
-dbf_slice,cell_area_um2,5389.41
+dbf_slice,cell_area_um2,5476.47
 dbf_slice,core_area_um2,21972.1
 dbf_slice,die_area_um2,22617.2
 dbf_slice,excepted_endpoints,0
 dbf_slice,exceptions,2
-dbf_slice,hold_slack_ns,0.008021
+dbf_slice,hold_slack_ns,0.00807
 dbf_slice,period_ns,1
-dbf_slice,power_mw,63.5354
-dbf_slice,setup_slack_ns,0.023636
+dbf_slice,power_mw,63.9948
+dbf_slice,setup_slack_ns,0.01702
 dbf_slice,synth_cells,29407
-dbf_slice,timed_endpoints,32768
-dbf_slice,wire_length_um,202778
+dbf_slice,timed_endpoints,32888
+dbf_slice,wire_length_um,202100
