@@ -21,28 +21,30 @@ saved:
 
 The following table gives the steps of a clean clone, before from earlier
 runs of the same steps, then from the runs of release commits 6038966,
-0fbf591 and 6dc059d on this machine, each with an empty ``HOME`` while a
-whole ``make signoff`` used eight cores beside it. All nine steps passed in
-the three release runs. A run of commit 28029e8, beside the sign-off run of
-the second release 1.2 attempt, passed all nine steps too, in 13 min 59 s.
+0fbf591, 6dc059d and 617db7e on this machine, each with an empty ``HOME``
+while a whole ``make signoff`` used eight cores beside it. All nine steps passed in
+the four release runs. In release 1.3 the slice flow places the spare
+cells and the check tests include the spare check's failure test. A run of
+commit 28029e8, beside the sign-off run of the second release 1.2 attempt,
+passed all nine steps too, in 13 min 59 s.
 In release 1.1 the bench step runs the
 slice's own testbench and mutant check as well (230 s of its 603 s, beside
 368 s for the die's), and the check tests include the hand-off SDC test.
 
-======================  ==============  ==============  ==============  ==============
-Step                    Before          Release 1.0     Release 1.1     Release 1.2
-======================  ==============  ==============  ==============  ==============
-ci-model                n.a.            6 s             10 s            12 s
-ci-bench                476 s           410 s           603 s           612 s
-ci-slice-place          n.a.            34 s            27 s            34 s
-ci-equivalence          n.a.            17 s            18 s            18 s
-ci-early-slice          n.a.            146 s           112 s           111 s
-ci-early-top            n.a.            87 s            54 s            46 s
-ci-floorplan            153 s           7 s             6 s             5 s
-ci-floorplan-fails      n.a.            6 s             5 s             4 s
-ci-check-tests          n.a.            129 s           72 s            62 s
-whole run               about 25 min    14 min 1 s      15 min 7 s      15 min 4 s
-======================  ==============  ==============  ==============  ==============
+======================  ==============  ==============  ==============  ==============  ==============
+Step                    Before          Release 1.0     Release 1.1     Release 1.2     Release 1.3
+======================  ==============  ==============  ==============  ==============  ==============
+ci-model                n.a.            6 s             10 s            12 s            11 s
+ci-bench                476 s           410 s           603 s           612 s           569 s
+ci-slice-place          n.a.            34 s            27 s            34 s            24 s
+ci-equivalence          n.a.            17 s            18 s            18 s            14 s
+ci-early-slice          n.a.            146 s           112 s           111 s           92 s
+ci-early-top            n.a.            87 s            54 s            46 s            49 s
+ci-floorplan            153 s           7 s             6 s             5 s             4 s
+ci-floorplan-fails      n.a.            6 s             5 s             4 s             4 s
+ci-check-tests          n.a.            129 s           72 s            62 s            80 s
+whole run               about 25 min    14 min 1 s      15 min 7 s      15 min 4 s      14 min 7 s
+======================  ==============  ==============  ==============  ==============  ==============
 
 Figures marked n.a. were not timed before the steps printed their time. The
 floorplan check's 153 s were timed by hand on the placed slice of the new

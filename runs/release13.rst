@@ -314,3 +314,31 @@ top's scratch ECO sign-off.
   0.1 mW a slice.
 * The die's mutant verdict changes between release 1.1 and 1.2 and the
   reason for the slice's surviving mutant 22 were not traced again.
+
+9 Rebuild of the Release Commit
+-------------------------------
+
+The release commit 617db7e (tag ``v1.3``) adds to commit 69dd65e the
+metal-only ECO stage and its tests, the rule for the spare pictures,
+documents, run records and ``runs/signoff.csv``. A clean clone of it, with an
+empty build folder, was rebuilt with ``make signoff SIGNOFF_ARGS="-j 8"``
+(3,995 s, without ``--record``, so ``record`` compared every figure with the
+release's) and then ``make handoff`` (259 s), while CI of the same commit ran
+beside it (14 min 7 s, all nine steps passed)::
+
+    SIGNOFF PASS dbf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aurochs_dbf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    CHECK spares PASS 0 0 (dbf_slice 290 spares in 5 clusters, aurochs_dbf 105 spares in 7 clusters, all as planned)
+    CHECK handoff_flat PASS 0.05 1.0 (largest gap 0.05 ps against 1.0 ps, setup ss 26.3 ps, hold ff 10.5 ps, PHY hold ff 95.8 ps)
+    CHECK handoff_top PASS 0.00 1.0 (largest gap 0.00 ps against 1.0 ps, the views as handed off up to 65.42 ps from sign-off)
+
+All fourteen project checks passed again with the same figures, and both
+hand-off replay failure tests rejected their bad inputs again. Of the 86
+figures of the slice's report and the 91 of the die's, only the simulation
+time differs (1.21 s against 1.24 s, 21.6 s against 18.9 s). Both levels'
+synthesized netlists and GDS files are the same byte for byte as those of
+the sign-off run, and so are the 28 hand-off files. Only the MANIFEST's
+first line differs: it names the release commit, where the sign-off build's
+named commit 69dd65e "with local changes", because ``--record`` and ``make
+spare-report`` had rewritten ``runs/signoff.csv`` and the spare report in
+that clone before ``make handoff`` ran.
