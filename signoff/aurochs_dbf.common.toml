@@ -2,17 +2,11 @@
 # aurochs_dbf.common.toml : top-level sign-off settings of every workload
 # ============================================================================
 
-design = "designs/aurochs_dbf.json"
-
 # The build folder is a variable, so that a trial build can be judged with
-# -D build=FOLDER.
+# -D build=FOLDER. The design and its files stand in aurochs_dbf.files.toml
+# for the frozen design, and in the ECO's own configuration for an ECO.
 [vars]
 build = "build"
-
-[files]
-synth = "$build/aurochs_dbf/1_synth.v"
-def   = "$build/aurochs_dbf/6_final.def"
-gds   = "$build/aurochs_dbf/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = ["signoff/aurochs_dbf.limits.toml", "signoff/aurochs_dbf.sources.toml",
-           "signoff/aurochs_dbf.common.toml"]
+           "signoff/aurochs_dbf.common.toml", "signoff/aurochs_dbf.files.toml"]
 
 # ----------------------------------------------------------------------------
 # Slice partition

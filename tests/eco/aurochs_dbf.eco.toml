@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = ["signoff/aurochs_dbf.limits.toml", "signoff/aurochs_dbf.sources.toml",
-           "signoff/aurochs_dbf.common.toml"]
+           "signoff/aurochs_dbf.common.toml", "signoff/aurochs_dbf.files.toml"]
 
 # Run with -D build=build/eco/aurochs_dbf after make metal-eco
 # LEVEL=aurochs_dbf, so that [files] name the ECO's netlist, DEF and GDS and
