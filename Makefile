@@ -252,5 +252,6 @@ ci-check-tests:
 # ----------------------------------------------------------------------------
 
 include flow/aurochs_dbf.mk
-include flow/metal_eco.mk
+include eco/metal_eco.mk
 include scripts/checks.mk
+include eco/eco.mk

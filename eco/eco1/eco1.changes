@@ -83,7 +83,9 @@ join spare_cfg_flop_0    D   eco1_switched_next
 # ----------------------------------------------------------------------------
 
 # ans_rdata[3] next = base | (IDLE & is_flags & switched), as
-# NAND2(~base, ~(IDLE & is_flags) | ~switched)
+# NAND2(~base, ~(IDLE & is_flags) | ~switched). The NAND2 is the ahb
+# cluster's, which stands 20 um from the answer register against 42 um for
+# the cfg cluster's, because the base term is the answer's late arrival.
 cut  spare_cfg_mux_2     A1
 join spare_cfg_mux_2     A1  _04577_
 cut  spare_cfg_mux_2     A2
@@ -94,11 +96,11 @@ cut  spare_cfg_mux_2     B2
 join spare_cfg_mux_2     B2  spare_cfg_tiehi
 join spare_cfg_mux_2     Y   eco1_read_n
 
-cut  spare_cfg_nand_0    A
-join spare_cfg_nand_0    A   _04609_
-cut  spare_cfg_nand_0    B
-join spare_cfg_nand_0    B   eco1_read_n
-join spare_cfg_nand_0    Y   eco1_answer3
+cut  spare_ahb_nand_0    A
+join spare_ahb_nand_0    A   _04609_
+cut  spare_ahb_nand_0    B
+join spare_ahb_nand_0    B   eco1_read_n
+join spare_ahb_nand_0    Y   eco1_answer3
 cut  u_config.ans_rdata[3]$_DFF_P_ D
 join u_config.ans_rdata[3]$_DFF_P_ D eco1_answer3
 

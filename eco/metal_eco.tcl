@@ -25,8 +25,10 @@ proc pin_name {iterm} {
 # Change list
 # ----------------------------------------------------------------------------
 
-# Lines are 'cut INST PIN' and 'join INST PIN NET'. A pin that is on a net
-# must be cut before it joins another, so that no line moves a pin silently.
+# Lines are 'net NAME', 'cut INST PIN' and 'join INST PIN NET'. A pin that is
+# on a net must be cut before it joins another, so that no line moves a pin
+# silently. A net line creates a signal net, which a later join may name; the
+# spares' outputs are open, so a spare that drives another pin needs one.
 set changes_file $::env(ECO_CHANGES)
 if {![file readable $changes_file]} {
   fail "no change list $changes_file"
@@ -34,9 +36,10 @@ if {![file readable $changes_file]} {
 
 set changes    {}
 set errors     {}
-set line_words {cut 3 join 4}
+set line_words {net 2 cut 3 join 4}
 set cut        [dict create]
 set joined     [dict create]
+set created    [dict create]
 set number     0
 set stream     [open $changes_file]
 foreach line [split [read $stream] "\n"] {
@@ -46,10 +49,26 @@ foreach line [split [read $stream] "\n"] {
   lassign $fields kind inst_name pin net_name
 
   if {![dict exists $line_words $kind] || [llength $fields] != [dict get $line_words $kind]} {
-    lappend errors "line $number: not 'cut INST PIN' or 'join INST PIN NET': [string trim $line]"
+    lappend errors "line $number: not 'net NAME', 'cut INST PIN' or 'join INST PIN NET': [string trim $line]"
     continue
   }
+  if {$kind eq "net"} {
+    if {[$block findNet $inst_name] ne "NULL"} {
+      lappend errors "line $number: net $inst_name exists already"
+    } elseif {[dict exists $created $inst_name]} {
+      lappend errors "line $number: net $inst_name is created twice"
+    } else {
+      dict set created $inst_name $number
+      lappend changes [list net NULL NULL $inst_name $number]
+    }
+    continue
+  }
+
+  # The database keeps a bus bit's brackets escaped in instance names.
   set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     lappend errors "line $number: no instance $inst_name"
     continue
@@ -79,8 +98,20 @@ foreach line [split [read $stream] "\n"] {
   }
 
   set net [$block findNet $net_name]
+  if {$net eq "NULL" && [dict exists $created $net_name]} {
+    set net $net_name
+  }
   if {$net eq "NULL"} {
     lappend errors "line $number: no net $net_name"
+  } elseif {$net eq $net_name} {
+    if {[dict exists $joined $name]} {
+      lappend errors "line $number: $name is joined twice"
+    } elseif {$old_net ne "NULL" && ![dict exists $cut $name]} {
+      lappend errors "line $number: $name is on [$old_net getName], cut it first"
+    } else {
+      dict set joined $name $net_name
+      lappend changes [list join $iterm NULL [list new $net_name] $number]
+    }
   } elseif {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     lappend errors "line $number: $net_name is a supply net"
   } elseif {[dict exists $joined $name]} {
@@ -105,7 +136,8 @@ if {[llength $errors]} {
 if {![llength $changes]} {
   fail "no change in $changes_file"
 }
-puts "metal_eco: [dict size $cut] pins to cut and [dict size $joined] to join, from [file tail $changes_file]"
+puts "metal_eco: [dict size $created] nets to create, [dict size $cut] pins to cut and [dict size $joined]\
+  to join, from [file tail $changes_file]"
 
 # ----------------------------------------------------------------------------
 # Layout before the edit
@@ -200,9 +232,28 @@ proc move_pin {iterm net} {
 
 global_route -start_incremental
 
+# New nets first, then every join that names one takes the net itself
+set resolved {}
+foreach change $changes {
+  lassign $change kind iterm old_net net number
+  if {$kind eq "net"} {
+    set net [odb::dbNet_create $block $net]
+    $net setSigType SIGNAL
+    puts "metal_eco: net [$net getName] created"
+  } elseif {$kind eq "join" && [lindex $net 0] eq "new"} {
+    set net [$block findNet [lindex $net 1]]
+  }
+  lappend resolved [list $kind $iterm $old_net $net $number]
+}
+set changes $resolved
+
 set touched [dict create]
 foreach change $changes {
   lassign $change kind iterm old_net net
+  if {$kind eq "net"} {
+    dict set touched [$net getName] $net
+    continue
+  }
   move_pin $iterm $net
   foreach each [list $old_net $net] {
     if {$each ne "NULL"} {
@@ -225,20 +276,28 @@ dict for {name net} $touched {
 # Test only: METAL_ECO_TEST spoils the first join, so that the checks below
 # must fail. drop takes its pin off the net before routing, unwire does so
 # and puts it back after routing, with no wire to it, and move shifts its
-# cell by one site.
+# cell by one site. undriven takes the driver off the first new net.
 set test_fault [expr {[info exists ::env(METAL_ECO_TEST)] ? $::env(METAL_ECO_TEST) : ""}]
-if {$test_fault ni {"" drop unwire move}} {
-  fail "METAL_ECO_TEST is $test_fault, not drop, unwire or move"
+if {$test_fault ni {"" drop unwire move undriven}} {
+  fail "METAL_ECO_TEST is $test_fault, not drop, unwire, move or undriven"
 }
 if {$test_fault ne ""} {
+  set found 0
   foreach change $changes {
     lassign $change kind test_pin old_net test_net
-    if {$kind eq "join"} { break }
+    if {$kind ne "join"} { continue }
+    if {$test_fault ne "undriven" || ([dict exists $created [$test_net getName]] && [$test_pin isOutputSignal])} {
+      set found 1
+      break
+    }
   }
-  if {$kind ne "join"} {
-    fail "METAL_ECO_TEST needs a join in the change list"
+  if {!$found} {
+    fail "METAL_ECO_TEST $test_fault finds no join to spoil in the change list"
   }
   puts "metal_eco: test $test_fault on [pin_name $test_pin]"
+}
+if {$test_fault eq "undriven"} {
+  move_pin $test_pin NULL
 }
 if {$test_fault in {drop unwire}} {
   move_pin $test_pin NULL
@@ -506,28 +565,51 @@ dict for {name net} $touched {
   dict set net_faults $name [list $faults $piece_of]
 }
 
-# Every line of the change list, made and routed
+# Every line of the change list, made and routed. A new net has one driver
+# and a load.
+proc new_net_fault {net} {
+  set drivers 0
+  set loads 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      incr drivers
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers != 1} {
+    return "[$net getName] has $drivers drivers"
+  }
+  if {$loads == 0} {
+    return "[$net getName] has no load"
+  }
+  return ""
+}
+
 set good 0
 set line_faults {}
 foreach change $changes {
   lassign $change kind iterm old_net net number
-  set name [pin_name $iterm]
-  set now [$iterm getNet]
-  if {$kind eq "cut"} {
+  if {$kind eq "net"} {
+    set name [$net getName]
+    set check_net $net
+    set fault [new_net_fault $net]
+  } elseif {$kind eq "cut"} {
+    set name [pin_name $iterm]
     set check_net $old_net
-    if {$now eq $old_net} {
+    set fault ""
+    if {[$iterm getNet] eq $old_net} {
       set fault "$name is still on [$old_net getName]"
-    } else {
-      set fault ""
     }
   } else {
+    set name [pin_name $iterm]
+    set now [$iterm getNet]
     set check_net $net
+    set fault ""
     if {$now ne $net} {
       set fault "$name is on [expr {$now eq "NULL" ? "no net" : [$now getName]}], not on [$net getName]"
     } elseif {![dict exists [lindex [dict get $net_faults [$net getName]] 1] $name]} {
       set fault "$name is not among the pins of [$net getName]"
-    } else {
-      set fault ""
     }
   }
   set faults [lindex [dict get $net_faults [$check_net getName]] 0]
@@ -561,7 +643,7 @@ if {$touched_markers} {
 if {$wiring_check && $wiring_after > $wiring_before} {
   fail "the whole design's wiring faults grew from $wiring_before to $wiring_after" $good $total
 }
-puts "CHECK metal_eco PASS $good $total ([dict size $touched] nets changed and routed whole,\
+puts "CHECK metal_eco PASS $good $total ([dict size $created] nets created, [dict size $touched] nets changed and routed whole,\
   [llength $rerouted] nets rerouted, no cell changed)"
 
 # ----------------------------------------------------------------------------
@@ -613,6 +695,40 @@ foreach change $changes {
     }
   }
 }
+# Worst setup at the slow corner and hold at the fast one through every net
+# of the change list and every neighbour that the router moved
+set timed [dict keys $touched]
+foreach name $rerouted {
+  if {$name ni $timed} {
+    lappend timed $name
+  }
+}
+set slack_file [open $reports_dir/metal_eco_slack.rpt w]
+puts $slack_file [format "%-40s %-10s %12s %12s" net cause setup_slow_ps hold_fast_ps]
+foreach name $timed {
+  set row [list $name [expr {[dict exists $touched $name] ? "changed" : "neighbour"}]]
+  foreach {delay corner} {max slow min fast} {
+    set paths [find_timing_paths -through [get_nets -quiet [string map {\\ {}} $name]] \
+                 -path_delay $delay -corner $corner -group_path_count 1]
+    if {[llength $paths]} {
+      lappend row [format %.1f [get_property [lindex $paths 0] slack]]
+    } else {
+      lappend row "no path"
+    }
+    if {[llength $paths] && $delay eq "max"} {
+      puts "---- setup through $name at $corner"
+      report_checks -through [get_nets [string map {\\ {}} $name]] -path_delay max -corner $corner -digits 1
+    }
+    if {[llength $paths] && $delay eq "min"} {
+      puts "---- hold through $name at $corner"
+      report_checks -through [get_nets [string map {\\ {}} $name]] -path_delay min -corner $corner -digits 1
+    }
+  }
+  puts $slack_file [format "%-40s %-10s %12s %12s" {*}$row]
+  puts "metal_eco: slack through [format "%-40s %-10s setup %10s hold %10s" {*}$row]"
+}
+close $slack_file
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast

@@ -34,7 +34,7 @@ metal-eco: SLICE_VIEWS_DIR := $(ECO_DIR)/dbf_slice
 define run_metal_eco
 	mkdir -p $(ECO_DIR)/dbf_slice
 	cp $(ECO_SLICE) $(ECO_DIR)/dbf_slice/
-	$(call run_top_stage,flow/metal_eco.tcl,metal_eco,$(ECO_STAGE))
+	$(call run_top_stage,$(abspath eco/metal_eco.tcl),metal_eco,$(ECO_STAGE))
 	LEVEL=aurochs_dbf PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(abspath $(ECO_OUT))/6_final.def \
 	  GDS_FILE=$(abspath $(ECO_OUT))/6_final.gds \
 	  BLOCK_LEFS="$(abspath $(ECO_DIR)/dbf_slice/dbf_slice.lef views/element_phy/element_phy.lef)" \
@@ -55,7 +55,7 @@ metal-eco: OUT           := $(ECO_OUT)
 metal-eco: MACRO_LEF_DIR := $(ECO_DIR)/macro_views
 
 define run_metal_eco
-	$(call run_layout,flow/metal_eco.tcl,metal_eco,$(ECO_STAGE))
+	$(call run_layout,$(abspath eco/metal_eco.tcl),metal_eco,$(ECO_STAGE))
 	LEVEL=$(LEVEL) PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(abspath $(ECO_OUT))/6_final.def \
 	  MACRO_LEFS="$(abspath $(ECO_GDS_LEFS))" GDS_FILE=$(abspath $(ECO_OUT))/6_final.gds \
 	  QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/gds.py > $(ECO_OUT)/6_gds.log 2>&1 \
