@@ -13,8 +13,8 @@
 #   _04577_   ~(IDLE & is_flags), the FLAGS read select
 #   _04609_   ~D of u_config.ans_rdata[3] in the base
 #   _04335_   ~(local read & is_id), the ID read select
-#   _04379_   D of u_ahb_slave.ahb_hrdata[8] in the base
-#   _04383_   D of u_ahb_slave.ahb_hrdata[9] in the base
+#   _04378_   the value that u_ahb_slave.ahb_hrdata[8] loads when enabled
+#   _04382_   the value that u_ahb_slave.ahb_hrdata[9] loads when enabled
 
 # ----------------------------------------------------------------------------
 # New nets
@@ -108,22 +108,25 @@ join u_config.ans_rdata[3]$_DFF_P_ D eco1_answer3
 # ahb cluster: ID revision 0x02
 # ----------------------------------------------------------------------------
 
-# ahb_hrdata[8] next = base & ~(local read & is_id)
+# The revision bits change ahead of the register's load enable (AO32 _07979_
+# and _07983_), because the ID select of the base is also true in states that
+# load nothing.
+# ahb_hrdata[8] value = base & ~(local read & is_id)
 cut  spare_ahb_mux_0     A1
-join spare_ahb_mux_0     A1  _04379_
+join spare_ahb_mux_0     A1  _04378_
 cut  spare_ahb_mux_0     A2
 join spare_ahb_mux_0     A2  _04335_
 join spare_ahb_mux_0     Y   eco1_id8
-cut  u_ahb_slave.ahb_hrdata[8]$_DFFE_PP_ D
-join u_ahb_slave.ahb_hrdata[8]$_DFFE_PP_ D eco1_id8
+cut  _07979_             A1
+join _07979_             A1  eco1_id8
 
-# ahb_hrdata[9] next = base | (local read & is_id)
+# ahb_hrdata[9] value = base | (local read & is_id)
 cut  spare_ahb_inv_0     A
 join spare_ahb_inv_0     A   _04335_
 join spare_ahb_inv_0     Y   eco1_id_read
 
 cut  spare_ahb_mux_1     A1
-join spare_ahb_mux_1     A1  _04383_
+join spare_ahb_mux_1     A1  _04382_
 cut  spare_ahb_mux_1     A2
 join spare_ahb_mux_1     A2  spare_ahb_tiehi
 cut  spare_ahb_mux_1     B1
@@ -131,5 +134,5 @@ join spare_ahb_mux_1     B1  eco1_id_read
 cut  spare_ahb_mux_1     B2
 join spare_ahb_mux_1     B2  spare_ahb_tiehi
 join spare_ahb_mux_1     Y   eco1_id9
-cut  u_ahb_slave.ahb_hrdata[9]$_DFFE_PP_ D
-join u_ahb_slave.ahb_hrdata[9]$_DFFE_PP_ D eco1_id9
+cut  _07983_             A1
+join _07983_             A1  eco1_id9
