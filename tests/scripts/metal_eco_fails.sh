@@ -16,22 +16,23 @@ pin=$(awk '$1 == "join" { print $2 "/" $3; exit }' "$changes")
 net=$(awk '$1 == "join" { print $4; exit }' "$changes")
 test -n "$pin" || { echo "metal_eco_fails: no join in $changes"; exit 1; }
 
-# run_stage CASE CHANGES TEST: the stage in a scratch folder of the case's
-# own, which is removed again once its log and result line are kept
+# run_stage CASE CHANGES TEST [LEVEL]: the stage in a scratch folder of the
+# case's own, which is removed again once its log and result line are kept
 run_stage() {
   local status=0
-  make --no-print-directory metal-eco LEVEL=dbf_slice ECO_DIR="$work/$1" ECO_CHANGES="$2" \
+  local level=${4:-dbf_slice}
+  make --no-print-directory metal-eco LEVEL="$level" ECO_DIR="$work/$1" ECO_CHANGES="$2" \
     METAL_ECO_TEST="$3" > "$work/$1.log" 2>&1 || status=$?
-  cp "$work/$1/dbf_slice/metal_eco.log" "$work/$1.stage.log" 2>/dev/null || true
+  cp "$work/$1/$level/metal_eco.log" "$work/$1.stage.log" 2>/dev/null || true
   rm -rf "${work:?}/$1"
   result=$(grep '^CHECK metal_eco' "$work/$1.stage.log" 2>/dev/null || true)
   return $status
 }
 
-# expect_fail CASE CHANGES TEST REASON: the stage fails with REASON in its
-# result line
+# expect_fail CASE CHANGES TEST REASON [LEVEL]: the stage fails with REASON
+# in its result line
 expect_fail() {
-  if run_stage "$1" "$2" "$3"; then
+  if run_stage "$1" "$2" "$3" "${5:-}"; then
     echo "metal_eco_fails: $1 passed: $result"
     exit 1
   fi
@@ -73,4 +74,23 @@ fi
 
 expect_fail move    "$changes" move   "the first: $inst changed"
 
-echo "metal_eco_fails: missing pin, dropped pin, unwired pin and moved cell rejected"
+# ----------------------------------------------------------------------------
+# New nets, on the top's eco1 list
+# ----------------------------------------------------------------------------
+
+# A join that names a net which no line creates, a net line that names a
+# base net, and a new net whose driver is taken off before routing.
+eco=$root/eco/eco1/eco1.changes
+new_net=$(awk '$1 == "net" { print $2; exit }' "$eco")
+base_net=$(awk '$1 == "join" && $4 !~ /^eco1_/ { print $4; exit }' "$eco")
+test -n "$new_net" && test -n "$base_net" || { echo "metal_eco_fails: no net line or base net in $eco"; exit 1; }
+
+awk -v net="$new_net" '!($1 == "net" && $2 == net)' "$eco" > "$work/no_net.changes"
+expect_fail no_net "$work/no_net.changes" "" "no net $new_net" aurochs_dbf
+
+{ cat "$eco"; echo "net $base_net"; } > "$work/base_net.changes"
+expect_fail base_net "$work/base_net.changes" "" "net $base_net exists already" aurochs_dbf
+
+expect_fail undriven "$eco" undriven "$new_net has 0 drivers" aurochs_dbf
+
+echo "metal_eco_fails: missing pin, dropped pin, unwired pin, moved cell, missing net, base net and undriven net rejected"
