@@ -159,8 +159,9 @@ signoff-slice:
 	$(MAKE) gds LEVEL=dbf_slice
 	$(SIGNOFF) run signoff/dbf_slice.toml -D build=$(BUILD) $(SIGNOFF_ARGS)
 
-# Every level from its sources to GDS, the sign-off of each, then the
-# project's own checks.  A failing step does not stop the later ones, and the
+# Every level from its sources to GDS, the sign-off of each, the ECO on the
+# top's base and its own sign-off, then the project's own checks on the die
+# that is handed off.  A failing step does not stop the later ones, and the
 # target fails if any of them did.
 signoff:
 	@failed=""; \
@@ -169,6 +170,8 @@ signoff:
 	cmp $(BUILD)/aurochs_dbf/layout/power_sources.toml signoff/aurochs_dbf.sources.toml \
 	  || failed="$$failed bump-list"; \
 	$(SIGNOFF) run signoff/aurochs_dbf.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || failed="$$failed signoff-top"; \
+	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	$(SIGNOFF) run signoff/aurochs_dbf_$(ECO).toml -D build=$(BUILD) $(SIGNOFF_ARGS) || failed="$$failed signoff-$(ECO)"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	test -z "$$failed" || { echo "make signoff failed:$$failed"; exit 1; }
 

@@ -14,8 +14,10 @@ it. Each finding below was fixed in the plan, or kept with a written reason,
 and no requirement was eased. Rows R1 to R13 come from the first review and
 rows S1 to S4 from a second review of the corrected plan. Rows P1 to P5
 come from the review of the plan for power at the operating point and clock
-gating of release 1.2, and rows E1 to E5 from the review of the spare-cell
-plan of release 1.3 and its proof by a metal-only change. Bench runs are selected with ``+test=NAME``.
+gating of release 1.2, rows E1 to E5 from the review of the spare-cell
+plan of release 1.3 and its proof by a metal-only change, and rows F1 to F5
+from the review of the plan for eco1, the metal-only functional change of
+release 1.4. Bench runs are selected with ``+test=NAME``.
 
 The findings are given in the following table.
 
@@ -257,3 +259,58 @@ The findings are given in the following table.
      - The slice takes about 1% of its placed cells (under 80 um²) and the
        top 1% to 2% (specification, section 10.3.1).
      - ``make check-utilization-placed`` and ``make check-utilization-routed``
+   * - F1
+     - The change list joins a pin only to a net that exists, and every
+       spare gate's output is open, so the stage would stop with "no net" on
+       the first gate that drives another pin. The function-neutral proof of
+       release 1.3 never needed a new net.
+     - high
+     - The change list takes 'net NAME' lines, which the stage creates
+       before the joins and reads back with one driver and a load, counted
+       with the other lines. The stage is a script of the ECO
+       (``eco/metal_eco.tcl``), not of the frozen base.
+     - the stage's read-back on eco1 (78 of 78 lines, 10 nets created) and
+       ``make test-metal-eco``, which rejects a missing net line, a net line
+       that names a base net and an undriven new net
+   * - F2
+     - The die's scan shift and the gate-level reset simulation read the
+       synthesized and stitched netlists, which for eco1 are the base's, and
+       the patched synthesis holds neither spares nor scan. Both would then
+       pass without eco1's connections or fail on a missing file.
+     - medium
+     - Both read the ECO's final netlist with the base's chain list, and
+       each is seen to fail on an ECO netlist with a spoilt join.
+     - ``make check-scan-shift-die`` and ``make check-reset-sim-gates`` on
+       the ECO's die, and their failure cases in ``make test-checks``
+   * - F3
+     - The bench compares ID with the package constant that the RTL patch
+       edits, so a wrong revision byte passes the bench, gate simulation and
+       equivalence alike, and the bench's failure on the base comes from
+       SWITCHED alone.
+     - medium
+     - The patched bench compares ID with a typed value (0xDBF00203 at
+       ``TAPS`` 3).
+     - the patched bench on the base RTL and the base's final netlist, where
+       it fails at the ID and SWITCHED checks, and on the ECO, where it
+       passes (run record "Release 1.4 Sign-Off Run")
+   * - F4
+     - The stage reroutes each touched net whole, and eco1 touches wide nets
+       (a reset leaf, a write-data bit, the PENDING clear term), so
+       neighbours and clock trunks can move. A bound on rerouted nets taken
+       from the change list then fails, and a moved trunk can use up the
+       top's 10.1 ps of hold at FF.
+     - medium
+     - The change joins nets of small fanout (9 at most), the stage names
+       every moved neighbour and gives the worst setup and hold through each
+       changed or moved net, and the bound comes from a trial of eco1's own
+       list: 26 nets rerouted, no neighbour.
+     - the stage's net and slack reports, the ``nets_rerouted`` goal of
+       eco1's sign-off and its full timing
+   * - F5
+     - The hand-off would take the top's parasitics and SDC reference pins
+       from the base folder and judge the top's replay against the base's
+       sign-off run, so the replay would fail or pass on the wrong die.
+     - medium
+     - Every top view comes from the ECO's folder, and the top's replay is
+       judged against eco1's sign-off run.
+     - ``make handoff`` on the release build

@@ -71,6 +71,28 @@ registers lie in a row just north of its halo. The strip between ``u_slice1``
 and the notch (36.18 um high) holds the carrier input, the two slot maps, the
 AHB-Lite slave and the crossing.
 
+1.3 Revisions
+-------------
+
+Two revisions of the die exist, and ``ID.REVISION`` (``ID[15:8]``) tells them
+apart. Revision 0x02 is made from revision 0x01 by the metal-only change
+eco1, which joins spare cells of the top level by metal and via layers alone.
+Its base layers, slices, pins, outline and clock tree are those of revision
+0x01. The revisions are given in the following table.
+
+========  =======  ==========  =================================================
+Revision  Release  ID, TAPS 3  Change
+========  =======  ==========  =================================================
+0x01      1.3      0xDBF00103  first die
+0x02      1.4      0xDBF00203  ``FLAGS.SWITCHED`` (``FLAGS[3]``), metal only
+========  =======  ==========  =================================================
+
+Software reads ``ID`` first. ``FLAGS.SWITCHED`` is set in the cycle in which
+``STATUS.PENDING`` clears, and a write of 1 to ``FLAGS[3]`` clears it. In
+revision 0x01 the bit reads 0 and a write to it has no effect, so software
+for both revisions polls ``STATUS.PENDING`` there. The register map is given
+in the interface specification, section 7.
+
 
 2 Pins
 ======
@@ -360,7 +382,9 @@ elements. Software runs it as follows.
 4. Keep the carrier stream running. PENDING clears when the new set reaches
    the output of all four slices. STATUS.SET shows the input's set, and
    STATUS.LIVE rises when the first switched frame after a reset reaches the
-   output.
+   output. In revision 0x02, FLAGS.SWITCHED is set in the same cycle and
+   stays set until a write of 0x8 to FLAGS clears it, so a completed
+   switch-over is seen even when PENDING is not read in time.
 
 If the feeder starts no block, PENDING stays set. A window read is exact only
 when PENDING is 0. The register map and the window layouts are given in the

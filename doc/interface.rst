@@ -356,7 +356,7 @@ not list is unmapped. Unused read bits are 0.
 ==========================  ==============  ============  ======  ================================
 Byte address                Name            Access        Domain  Reset value
 ==========================  ==============  ============  ======  ================================
-0x0000                      ``ID``          RO            hclk    {16'hDBF0, 8'h01, 8'(TAPS)}
+0x0000                      ``ID``          RO            hclk    {16'hDBF0, REVISION, 8'(TAPS)}
 0x0004                      ``SCRATCH``     RW            hclk    0 on ``hresetn``
 0x0008                      ``CTRL``        WO, reads 0   clk
 0x000C                      ``STATUS``      RO            clk     see section 7.1
@@ -368,7 +368,13 @@ Byte address                Name            Access        Domain  Reset value
 0xB000 + 4x                 ``COEF_ALL``    WO            clk
 ==========================  ==============  ============  ======  ================================
 
-With ``TAPS`` at 3, ``ID`` reads 0xDBF00103. The ranges of the
+The register map holds two revisions of the die, which ``ID.REVISION`` tells
+apart. Revision 0x01 is the die of release 1.3. Revision 0x02 is the die of
+release 1.4, made from it by the metal-only change eco1, and adds
+``FLAGS.SWITCHED``. With ``TAPS`` at 3, ``ID`` reads 0xDBF00103 in revision
+0x01 and 0xDBF00203 in revision 0x02. Software reads ``ID`` first and uses
+``FLAGS.SWITCHED`` only where ``REVISION`` is 0x02 or higher. In revision 0x01
+the bit reads 0 and a write of 1 to it has no effect. The ranges of the
 windows are 0x0200 to 0x03FC for ``SLOTMAP``, 0x2000 (i+1) to 0x2000 (i+1) +
 0x0FFC for the weights of slice ``i``, 0x2000 (i+1) + 0x1000 to + 0x17FC for its
 coefficients, and 0xB000 to 0xB7FC for ``COEF_ALL``.
@@ -376,28 +382,35 @@ coefficients, and 0xB000 to 0xB7FC for ``COEF_ALL``.
 7.1 Control and Status
 ----------------------
 
-The fields of the control and status registers are given in the following
-table.
+The fields of the identification, control and status registers are given in
+the following table, with the first revision that holds each field.
 
-==========  ========  ===============  ============================================================
-Register    Bits      Field            Description
-==========  ========  ===============  ============================================================
-CTRL        [0]       SWITCH           1 requests a switch-over. A write of 0 has no effect.
-STATUS      [0]       PENDING          a switch-over is pending, 0 after ``rst_n``
-STATUS      [1]       SET              the input's set, 0 after ``rst_n``
-STATUS      [2]       LIVE             the output is live, 0 after ``rst_n``
-STATUS      [3]       LOCK             synchronized PHY ``lock``
-STATUS      [4]       RESYNC           the input is in RESYNC, 1 after ``rst_n``
-STATUS      [11:8]    FRAME            broadcast frame number ``f``, for a coarse check
-FLAGS       [0]       UNDERFLOW        a zero block was sent while live
-FLAGS       [1]       DROPPED          a malformed beat was dropped
-FLAGS       [2]       LOCK_LOST        the synchronized ``lock`` fell
-COUNTS      [15:0]    DROPS            dropped beats, saturates at 0xFFFF
-COUNTS      [31:16]   UNDERFLOWS       zero blocks sent while live, saturates at 0xFFFF
-==========  ========  ===============  ============================================================
+==========  ========  ===============  ========  =====================================================
+Register    Bits      Field            Revision  Description
+==========  ========  ===============  ========  =====================================================
+ID          [7:0]     TAPS             0x01      taps per filter branch
+ID          [15:8]    REVISION         0x01      0x01 in release 1.3, 0x02 in release 1.4
+ID          [31:16]   DEVICE           0x01      0xDBF0
+CTRL        [0]       SWITCH           0x01      1 requests a switch-over. A write of 0 has no effect.
+STATUS      [0]       PENDING          0x01      a switch-over is pending, 0 after ``rst_n``
+STATUS      [1]       SET              0x01      the input's set, 0 after ``rst_n``
+STATUS      [2]       LIVE             0x01      the output is live, 0 after ``rst_n``
+STATUS      [3]       LOCK             0x01      synchronized PHY ``lock``
+STATUS      [4]       RESYNC           0x01      the input is in RESYNC, 1 after ``rst_n``
+STATUS      [11:8]    FRAME            0x01      broadcast frame number ``f``, for a coarse check
+FLAGS       [0]       UNDERFLOW        0x01      a zero block was sent while live
+FLAGS       [1]       DROPPED          0x01      a malformed beat was dropped
+FLAGS       [2]       LOCK_LOST        0x01      the synchronized ``lock`` fell
+FLAGS       [3]       SWITCHED         0x02      a switch-over reached the output of every slice
+COUNTS      [15:0]    DROPS            0x01      dropped beats, saturates at 0xFFFF
+COUNTS      [31:16]   UNDERFLOWS       0x01      zero blocks sent while live, saturates at 0xFFFF
+==========  ========  ===============  ========  =====================================================
 
-A flag is cleared by writing 1 to its bit. Writing FLAGS leaves COUNTS as it
-is.
+A flag is cleared by writing 1 to its bit and by ``rst_n``. A flag that is set
+in the cycle in which a write clears it stays set. Writing FLAGS leaves
+COUNTS as it is. SWITCHED is set in the cycle in which PENDING clears, so it
+marks every completed switch-over. A refused request (CTRL.SWITCH = 1 while
+pending, answered with ERROR) does not set it.
 
 7.2 Switch-Over
 ---------------
@@ -405,7 +418,8 @@ is.
 A write of CTRL.SWITCH = 1 while not pending sets PENDING and sends a request
 to the carrier input. The input flips its set at the next block start, and
 PENDING clears when the new set reaches the output of every slice (design
-specification, section 9). If the feeder starts no block, PENDING stays set.
+specification, section 9), and in revision 0x02 FLAGS.SWITCHED is set in the
+same cycle. If the feeder starts no block, PENDING stays set.
 After ``rst_n`` every set select is set 0, so set 1 is the shadow, and
 software must write the complete shadow set before the next switch-over.
 
