@@ -204,6 +204,9 @@ slices at once, and its response waits for all four ``cfg_rvalid`` pulses.
 
 The asynchronous ``lock`` output of the PHY passes ``dbf_sync`` and drives
 STATUS.LOCK. A falling edge of the synchronized lock sets FLAGS.LOCK_LOST.
+In revision 0x02 of the die (release 1.4), ``switch_complete`` from the
+configuration path, the term that clears pending, sets FLAGS.SWITCHED, and
+its clear pulse comes from ``flags_clear[3]`` as for the other flags.
 The flags and counters are cleared by ``rst_n`` only.
 
 
@@ -855,6 +858,9 @@ cycle, which is not holding. ``ahb_hrdata`` could only hold its zero under a
 gate if its state decode were repeated for the enable together with the bus
 inputs, which is not worth 32 registers at a quarter of the ``clk`` rate. The
 control registers load every cycle or form groups of at most 4 registers.
+In revision 0x02 the ``flags_clear`` and ``flags`` groups each take a fourth
+bit, held by a spare flop of the ``cfg`` cluster on the ungated tree
+(section 10.3.4), so 551 registers stay ungated and no gate changes.
 
 8.6 Load Conditions and Memory Accesses of the Top Level
 --------------------------------------------------------
@@ -951,7 +957,8 @@ coefficients active. It runs as follows.
    new coefficient set to the filter with the same data, so every element
    changes on the same output frame.
 5. Pending clears when the input has flipped and all four slices show
-   ``out_first`` with ``out_set`` equal to the input's set.
+   ``out_first`` with ``out_set`` equal to the input's set. In revision 0x02,
+   FLAGS.SWITCHED is set in the same cycle.
 
 While pending is set, shadow window writes and a second request are refused
 with ERROR, so the shadow cannot change under a flip and a request cannot be
@@ -1193,6 +1200,15 @@ repair and fill do not, so every cell keeps its master and its place, and the
 base layers stay as released. The metal-only ECO stage reads a change list
 of cuts and joins, routes them and reads every connection back. Sign-off
 then holds the base layers against the released DEF with its frozen check.
+
+A functional fix is made the same way on the released base. Its RTL and
+test changes are patches that the build applies to a copy of the frozen
+sources, which is synthesized and simulated in their place, and sign-off
+proves the changed netlist equal to that synthesis and to the patched RTL.
+A spare output is open, so a spare that drives another pin needs a new net,
+which the change list creates by name. eco1 of release 1.4 is such a fix:
+twelve spares of the top's ``cfg`` and ``ahb`` clusters hold FLAGS.SWITCHED
+and the new revision byte, and the metal and via layers alone change.
 
 
 11 Power Plan
