@@ -202,8 +202,8 @@ cases:
 # ----------------------------------------------------------------------------
 
 # Each step is a target of its own, so that .ci/run can count them.
-CI_STEPS := ci-model ci-bench ci-slice-place ci-equivalence ci-early-slice ci-early-top \
-            ci-floorplan ci-floorplan-fails ci-check-tests
+CI_STEPS := ci-model ci-bench ci-bench-eco ci-slice-place ci-equivalence ci-early-slice ci-early-top \
+            ci-early-eco ci-floorplan ci-floorplan-fails ci-check-tests
 
 .PHONY: ci print-ci-steps $(CI_STEPS)
 ci: $(CI_STEPS)
@@ -225,6 +225,13 @@ ci-bench:
 	$(SIGNOFF) run signoff/dbf_slice.toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) \
 	  --out $(BUILD)/signoff/ci_bench_slice
 
+# The ECO's bench runs on the patched copy of the sources, with its own
+# mutants and coverage.
+ci-bench-eco:
+	$(MAKE) eco-sources
+	$(SIGNOFF) run signoff/aurochs_dbf_$(ECO).toml --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) \
+	  --out $(BUILD)/signoff/ci_bench_$(ECO)
+
 ci-slice-place:
 	$(MAKE) place LEVEL=dbf_slice
 
@@ -237,6 +244,10 @@ ci-early-slice:
 ci-early-top:
 	$(MAKE) synth LEVEL=aurochs_dbf
 	$(SIGNOFF) run signoff/aurochs_dbf.toml --early $(BUILD)/aurochs_dbf/1_synth.v
+
+ci-early-eco:
+	$(MAKE) eco-synth
+	$(SIGNOFF) run signoff/aurochs_dbf_$(ECO).toml --early $(BUILD)/$(ECO)/synth/1_synth.v
 
 ci-floorplan:
 	$(MAKE) check-floorplan LEVEL=dbf_slice
