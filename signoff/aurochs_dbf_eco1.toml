@@ -3,16 +3,7 @@
 # ============================================================================
 
 include = ["signoff/aurochs_dbf.limits.toml", "signoff/aurochs_dbf.sources.toml",
-           "signoff/aurochs_dbf.common.toml"]
-
-# The patched copy of the sources, its synthesis and the ECO's layout, all
-# written by make eco into the build folder
-design = "$build/eco1/aurochs_dbf_eco1.json"
-
-[files]
-synth = "$build/eco1/synth/1_synth.v"
-def   = "$build/eco1/layout/aurochs_dbf/6_final.def"
-gds   = "$build/eco1/layout/aurochs_dbf/6_final.gds"
+           "signoff/aurochs_dbf.common.toml", "signoff/aurochs_dbf_eco1.files.toml"]
 
 # ----------------------------------------------------------------------------
 # Slice partition
