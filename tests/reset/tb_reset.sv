@@ -82,10 +82,19 @@ module tb_reset;
   int  control_unknown = 0;
   int  data_unknown = 0;
   int  first_unknown = -1;
+  int  scan_unknown = 0;
+  bit  stitched = 1'b0;
+
+  // In a stitched netlist scan_out carries the last flop of each chain, a
+  // data register that no reset clears, so it is judged in live cycles with
+  // tx_data there instead of with the control outputs.
+  wire [10:0] control_scan_out = stitched ? 11'b0 : scan_out;
+
+  initial stitched = $test$plusargs("stitched");
 
   always @(posedge clk) begin
     cycle++;
-    if (out_of_reset && $isunknown({cin_ready, hreadyout, hresp, tx_ctrl, scan_out})) begin
+    if (out_of_reset && $isunknown({cin_ready, hreadyout, hresp, tx_ctrl, control_scan_out})) begin
       if (control_unknown < 5)
         $display("unknown control output at cycle %0d: cin_ready %b hreadyout %b hresp %b tx_ctrl %h scan_out %b",
                  cycle, cin_ready, hreadyout, hresp, tx_ctrl, scan_out);
@@ -104,6 +113,11 @@ module tb_reset;
           $display("unknown tx_data at cycle %0d, live cycle %0d: %h", cycle, live_cycles, tx_data);
         end
         data_unknown++;
+      end
+      if (stitched && $isunknown(scan_out)) begin
+        if (scan_unknown == 0)
+          $display("unknown scan_out at cycle %0d, live cycle %0d: %b", cycle, live_cycles, scan_out);
+        scan_unknown++;
       end
     end
   end
@@ -201,11 +215,13 @@ module tb_reset;
 
     if (live_cycles < LIVE_FRAMES * 512)
       $display("CHECK %s FAIL never-live 0X (%0d live cycles by cycle %0d)", check_name, live_cycles, cycle);
-    else if (control_unknown + data_unknown + bus_errors > 0)
-      $display("CHECK %s FAIL %0dX 0X (control %0d, tx_data %0d from cycle %0d, bus errors %0d)",
-               check_name, control_unknown + data_unknown, control_unknown, data_unknown, first_unknown, bus_errors);
+    else if (control_unknown + data_unknown + scan_unknown + bus_errors > 0)
+      $display("CHECK %s FAIL %0dX 0X (control %0d, tx_data %0d from cycle %0d, %sbus errors %0d)",
+               check_name, control_unknown + data_unknown + scan_unknown, control_unknown, data_unknown,
+               first_unknown, stitched ? $sformatf("live scan_out %0d, ", scan_unknown) : "", bus_errors);
     else
-      $display("CHECK %s PASS 0X 0X (%0d live cycles from cycle %0d)", check_name, live_cycles, last_marker + 512);
+      $display("CHECK %s PASS 0X 0X (%0d live cycles from cycle %0d%s)", check_name, live_cycles, last_marker + 512,
+               stitched ? ", scan_out judged in live cycles" : "");
     $finish;
   end
 
