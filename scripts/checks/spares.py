@@ -17,10 +17,14 @@
 #          output, and the flop in the chain record
 #
 # and each cluster must hold as many of each kind as the plan says, with no
-# spare_* instance that the plan lacks. One result line for all levels:
+# spare_* instance that the plan lacks. After a metal-only ECO, --changes
+# gives the level's change list: a pin that it joins must sit on the net
+# named there, an output that it joins must be that net's only driver, a pin
+# that it cuts alone must be open, and the other pins of a used spare are
+# held to the rules above. One result line for all levels:
 #
 #   spares.py --level dbf_slice --plan P --netlist V --def D --gds G \
-#             --boxes B --chains C --lef L... [--level aurochs_dbf ...]
+#             --boxes B --chains C [--changes L] --lef L... [--level aurochs_dbf ...]
 #
 # The module also serves scripts/spare_report.py, which reads the same views.
 
@@ -108,6 +112,58 @@ def read_chains(path):
             raise CannotRun(f"{path}: unread chain line '{line.strip()}'")
         chains[words[3].replace("\\", "")] = (words[0], words[1], int(words[2]))
     return chains
+
+
+class Changes:
+    """Lines of a metal-only ECO: net NAME, cut INST PIN, join INST PIN NET."""
+
+    RULE = re.compile(r"^#\s*-{20,}\s*$")
+
+    def __init__(self, path):
+        self.path = Path(path)
+        self.nets = {}
+        self.cuts = {}
+        self.joins = {}
+        self.sections = {}
+        lines = existing(path).read_text().splitlines()
+        section = ""
+        for number, line in enumerate(lines, 1):
+            if (self.RULE.match(line) and number + 1 < len(lines) and self.RULE.match(lines[number + 1])
+                    and lines[number].startswith("#")):
+                section = lines[number].lstrip("#").strip()
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if words[0] == "net" and len(words) == 2:
+                self.nets[words[1]] = number
+            elif words[0] == "cut" and len(words) == 3:
+                self.cuts[words[1], words[2]] = number
+            elif words[0] == "join" and len(words) == 4:
+                self.joins[words[1], words[2]] = (words[3], number)
+            else:
+                raise CannotRun(f"{path}:{number}: unread change line '{line.strip()}'")
+            if words[0] != "net":
+                self.sections.setdefault(words[1], section)
+        if not self.joins:
+            raise CannotRun(f"{path}: no join line")
+
+    def instances(self):
+        """Instances that the list names, in their order there."""
+        return list(self.sections)
+
+    def pins(self, instance):
+        return sorted({pin for name, pin in [*self.cuts, *self.joins] if name == instance})
+
+    def where(self, key):
+        return f"{self.path.name} line {self.joins[key][1] if key in self.joins else self.cuts[key]}"
+
+    def function(self, instance):
+        """The heading of the list's section that first names the instance, less its cluster."""
+        return re.sub(r"^\w+ cluster:\s*", "", self.sections.get(instance, ""))
+
+    def joined_to(self, net):
+        """(instance, pin) that the list joins to net."""
+        return {key for key, (target, _) in self.joins.items() if target == net}
 
 
 # ----------------------------------------------------------------------------
@@ -294,11 +350,14 @@ def expected_reference(component, master, units):
 class Level:
     """The views of one level, read once, for the check and the report."""
 
-    def __init__(self, name, plan, netlist, def_file, gds, boxes, chains, lefs):
+    def __init__(self, name, plan, netlist, def_file, gds, boxes, chains, lefs, changes=None):
         self.name = name
         self.files = dict(plan=plan, netlist=netlist, DEF=def_file, GDS=gds, boxes=boxes, chains=chains)
-        for path in [plan, netlist, def_file, gds, boxes, chains, *lefs]:
+        for path in [plan, netlist, def_file, gds, boxes, chains, *lefs, *([changes] if changes else [])]:
             existing(path)
+        self.changes = Changes(changes) if changes else None
+        if changes:
+            self.files["changes"] = changes
         self.plan = Plan(plan)
         self.masters = read_lef(lefs)
         self.netlist = Netlist(netlist, module=name)
@@ -318,6 +377,13 @@ class Level:
         """Names of the spare_* components of the DEF."""
         return [name for name in self.components if name.startswith("spare_")]
 
+    def used_spares(self):
+        """Spares of the plan that the change list names, in its order."""
+        if self.changes is None:
+            return []
+        planned = {spare[0] for spare in self.spares}
+        return [name for name in self.changes.instances() if name in planned]
+
     # ------------------------------------------------------------------------
 
     def check(self):
@@ -336,6 +402,8 @@ class Level:
 
         for spare in self.spares:
             faults += self.check_spare(*spare)
+        if self.changes is not None:
+            faults += self.check_changes(expected)
 
         # Counts by cluster and kind, and spares that the plan lacks
         for view, names in (("netlist", self.connections.instances), ("DEF", self.components)):
@@ -395,6 +463,24 @@ class Level:
             faults += self.check_gate(name, cluster, tie, instance)
         return faults
 
+    def check_changes(self, planned):
+        """The list's lines on cells other than the plan's spares, and its new nets."""
+        faults = []
+        for name in self.changes.instances():
+            if name in planned:
+                continue
+            instance = self.connections.instances.get(name)
+            if instance is None:
+                faults.append(f"{name} of {self.changes.path.name} is not in the netlist")
+                continue
+            for pin in self.changes.pins(name):
+                faults += self.listed(name, instance, pin) or []
+        for net, number in self.changes.nets.items():
+            drivers = self.connections.drivers.get(net, [])
+            if len(drivers) != 1:
+                faults.append(f"new net {net} has {len(drivers)} drivers ({self.changes.path.name} line {number})")
+        return faults
+
     def check_box(self, name, cluster, component):
         if cluster not in self.boxes:
             return []
@@ -425,15 +511,39 @@ class Level:
             inside = (load[0] == "pin" and load[1].name.startswith(f"spare_{cluster}_")
                       and load[1].name in self.connections.instances
                       and not re.fullmatch(rf"spare_{re.escape(cluster)}_tie\w+", load[1].name))
-            if not inside:
+            if not inside and (self.changes is None or load[0] != "pin"
+                               or (load[1].name, load[2]) not in self.changes.joined_to(net)):
                 faults.append(f"{name} drives {describe(load)}, not a spare of cluster {cluster}")
         return faults
+
+    def listed(self, name, instance, pin):
+        """Faults of a pin that the change list cuts or joins, else None."""
+        if self.changes is None:
+            return None
+        key = (name, pin)
+        net = self.connections.net_of(instance, pin)
+        if key in self.changes.joins:
+            wanted = self.changes.joins[key][0]
+            if net != wanted:
+                return [f"{name}/{pin} on {net or 'no net'}, not {wanted} ({self.changes.where(key)})"]
+            if self.connections.direction(instance, pin) == "OUTPUT":
+                drivers = self.connections.drivers.get(net, [])
+                if len(drivers) != 1:
+                    return [f"{name}/{pin} joins {net}, which has {len(drivers)} drivers ({self.changes.where(key)})"]
+            return []
+        if key in self.changes.cuts:
+            return [] if net is None else [f"{name}/{pin} on {net}, cut to no net ({self.changes.where(key)})"]
+        return None
 
     def check_gate(self, name, cluster, tie, instance):
         faults = []
         master = self.masters[instance.master]
         wanted = self.tie_net(cluster, tie)
         for pin, direction in master.pins.items():
+            found = self.listed(name, instance, pin)
+            if found is not None:
+                faults += found
+                continue
             if direction == "INPUT":
                 net = self.connections.net_of(instance, pin)
                 if net is None:
@@ -453,11 +563,18 @@ class Level:
         connections = self.connections
         pins = {pin: connections.net_of(instance, pin) for pin in ("CLK", "D", "SE", "SI", "QN")}
         for pin, net in pins.items():
-            if net is None:
+            if net is None and not (self.changes and (name, pin) in self.changes.cuts):
                 faults.append(f"{name}/{pin} is unconnected")
         wanted = self.tie_net(cluster, tie)
-        if pins["D"] is not None and pins["D"] != wanted:
+        found = self.listed(name, instance, "D")
+        if found is not None:
+            faults += found
+        elif pins["D"] is not None and pins["D"] != wanted:
             faults.append(f"{name}/D on {pins['D']}, not {wanted}")
+
+        # A listed clock or scan pin must match the list and still serve its chain
+        for pin in ("CLK", "SE", "SI", "QN"):
+            faults += self.listed(name, instance, pin) or []
 
         # Clock and scan enable from their ports
         for pin, port, passes, what in (("CLK", clock, CLOCK_PASS, "clock buffers and inverters"),
@@ -519,7 +636,11 @@ class Level:
             if current in seen:
                 continue
             seen.add(current)
+            # Loads that the change list joins are the ECO's, and its walk ends there
+            listed = self.changes.joined_to(current) if self.changes is not None else set()
             for load in self.connections.sinks(current):
+                if load[0] == "pin" and (load[1].name, load[2]) in listed:
+                    continue
                 if load[0] == "port":
                     (ends if self.connections.port_name(load[1]) == "scan_out" else strays).append(load)
                     continue
@@ -557,6 +678,7 @@ def level_parser():
     parser.add_argument("--gds", required=True, help="final GDS")
     parser.add_argument("--boxes", required=True, help="3_1_spares.boxes")
     parser.add_argument("--chains", required=True, help="3_2_scan_chains.txt")
+    parser.add_argument("--changes", help="change list of the metal-only ECO that the views hold")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF of every master of the level")
     return parser
 
@@ -564,7 +686,8 @@ def level_parser():
 def parse_levels(argv):
     """Groups of arguments, each opened by --level."""
     if not argv or argv[0] != "--level":
-        sys.exit("usage: spares.py --level NAME --plan P --netlist V --def D --gds G --boxes B --chains C --lef L... [--level ...]")
+        sys.exit("usage: spares.py --level NAME --plan P --netlist V --def D --gds G --boxes B --chains C "
+                 "[--changes L] --lef L... [--level ...]")
     groups = []
     for word in argv:
         if word == "--level":
@@ -582,7 +705,7 @@ def main():
     for options in levels:
         try:
             level = Level(options.name, options.plan, options.netlist, options.def_file, options.gds,
-                          options.boxes, options.chains, options.lef)
+                          options.boxes, options.chains, options.lef, options.changes)
             found = level.check()
         except CannotRun as error:
             print(f"  {options.name}: cannot be checked, {error}")
@@ -594,8 +717,14 @@ def main():
             missing.append(f"{options.name}: {reason}")
             continue
         flops = sum(1 for spare in level.spares if spare[3] == "flop")
+        used = level.used_spares()
+        usage = f", {len(used)} used by {level.changes.path.name}" if level.changes else ""
         print(f"  {options.name}: {len(level.spares)} spares of the plan in {len(level.plan.clusters)} clusters, "
-              f"{flops} of them flops, {len(found)} faults")
+              f"{flops} of them flops{usage}, {len(found)} faults")
+        for name in used:
+            pins = ", ".join(f"{pin} {level.changes.joins[name, pin][0]}" for pin in level.changes.pins(name)
+                             if (name, pin) in level.changes.joins)
+            print(f"    {name}: {pins}")
         reach = [f"{pin} {min(level.stages[pin])} to {max(level.stages[pin])}"
                  for pin in ("CLK", "SE", "SI") if level.stages[pin]]
         if reach:
@@ -605,12 +734,13 @@ def main():
         if len(found) > SHOWN:
             print(f"    and {len(found) - SHOWN} more")
         faults += [f"{options.name}: {fault}" for fault in found]
-        notes.append(f"{options.name} {len(level.spares)} spares in {len(level.plan.clusters)} clusters")
+        notes.append(f"{options.name} {len(level.spares)} spares in {len(level.plan.clusters)} clusters{usage}")
     if missing:
         return verdict("spares", False, "-", 0, "; ".join(missing + faults[:2]))
     if faults:
         return verdict("spares", False, len(faults), 0, "; ".join(faults[:3]))
-    return verdict("spares", True, 0, 0, ", ".join(notes) + ", all as planned")
+    listed = " and listed" if any(options.changes for options in levels) else ""
+    return verdict("spares", True, 0, 0, ", ".join(notes) + f", all as planned{listed}")
 
 
 if __name__ == "__main__":
