@@ -7,7 +7,9 @@
 # arguments (--level NAME --plan ... per level), and writes a reST report:
 # per level, each cluster's clock, box, tie nets and mix as the final
 # database holds them, the totals, and their share of the level's placed
-# cells. A report, not a check: make check-spares judges the spares.
+# cells. Where a level has a change list (--changes), the spares that it
+# uses are listed with their function and pins, and the rest as free. A
+# report, not a check: make check-spares judges the spares.
 
 import re
 import sys
@@ -47,8 +49,10 @@ def shown(level, view):
     """A view's path from the level's folder of the build on, so that the
     report reads the same from any build folder."""
     parts = Path(level.files[view]).parts
-    if level.name in parts:
-        return "/".join(parts[parts.index(level.name):])
+    eco = Path(level.files["changes"]).stem if "changes" in level.files else None
+    for start in (eco, level.name):
+        if start in parts:
+            return "/".join(parts[parts.index(start):])
     return level.files[view]
 
 
@@ -143,9 +147,47 @@ def level_section(level):
                    if cluster not in clusters or kind not in {entry[0] for entry in plan.mix})
     if extra:
         lines += paragraph(f"Spare instances outside the plan: {', '.join(extra)}.")
+    if level.changes is not None:
+        lines += eco_section(level, spares, clusters)
     lines += paragraph(f"Views in the build folder: ``{shown(level, 'DEF')}`` (placement, masters, areas), "
                        f"``{shown(level, 'netlist')}`` (tie nets, flop clocks), ``{shown(level, 'boxes')}`` "
                        f"(boxes, registers served); plan ``{level.files['plan']}``.")
+    return lines
+
+
+def eco_section(level, spares, clusters):
+    """Free spares by kind and cluster after the ECO, and the used ones with their function."""
+    changes = level.changes
+    used = level.used_spares()
+    free = Counter()
+    for name, (cluster, kind, _) in spares.items():
+        if name not in used and not kind.startswith("tie"):
+            free[cluster, kind] += 1
+    gates = [kind for kind, *_ in level.plan.mix if not kind.startswith("tie")]
+
+    lines = []
+    title = f"After {changes.path.stem}"
+    lines += [title, "~" * len(title), ""]
+    lines += paragraph(f"The change list ``{changes.path.as_posix()}`` uses {len(used)} of the level's spares. "
+                       f"{number(sum(free.values()))} flops and gates stay free; the tie cells serve both. "
+                       "Free spares by kind and cluster:")
+    rows = [[kind, *[free[cluster, kind] for cluster in clusters], sum(free[cluster, kind] for cluster in clusters)]
+            for kind in gates]
+    rows.append(["all", *[sum(free[cluster, kind] for kind in gates) for cluster in clusters],
+                 sum(free.values())])
+    lines += table(["Kind", *clusters, "Total"], rows)
+    lines.append("")
+
+    rows = []
+    for name in used:
+        cluster, kind, _ = spares.get(name, ("-", "-", None))
+        pins = ", ".join(f"{pin} ``{changes.joins[name, pin][0]}``" for pin in changes.pins(name)
+                         if (name, pin) in changes.joins)
+        rows.append([f"``{name}``", kind, changes.function(name) or "-", pins])
+    lines += paragraph("Used spares, each with the section of the change list that joins it and the nets of its "
+                       "joined pins; their other pins stay as the plan wires them:")
+    lines += table(["Spare", "Kind", "Function", "Joined pins"], rows)
+    lines.append("")
     return lines
 
 
@@ -179,7 +221,7 @@ def main():
     for options in parse_levels(argv):
         try:
             levels.append(Level(options.name, options.plan, options.netlist, options.def_file, options.gds,
-                                options.boxes, options.chains, options.lef))
+                                options.boxes, options.chains, options.lef, options.changes))
         except CannotRun as error:
             sys.exit(f"spare_report: {options.name} cannot be read, {error}")
 
@@ -195,7 +237,9 @@ def main():
                        "gate's inputs sit on the tie net of its kind and its output is open; a flop's D sits on the "
                        "low tie, its clock is the one named, and its scan pins are in a chain. Areas are LEF "
                        "footprints. ``make check-spares`` checks the spares against the plan; this report only "
-                       "lists them.")
+                       "lists them." + ("" if not any(level.changes for level in levels) else
+                                        " A level changed by a metal-only ECO lists the spares that the ECO's "
+                                        "change list joins, and those left free."))
     for level in levels:
         lines += level_section(level)
     lines += die_totals(levels)
