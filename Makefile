@@ -242,10 +242,11 @@ ci-floorplan-fails:
 	bash tests/scripts/check_floorplan_fails.sh
 
 # The failure test of the die's scan shift needs the stitched top, which the
-# top flow writes from the placed slice's views in about a minute.
+# top flow writes from the placed slice's views in about a minute. CI routes
+# no top and builds no ECO, so its tests judge the base die.
 ci-check-tests:
 	$(MAKE) top-stitch
-	$(MAKE) test-checks
+	$(MAKE) test-checks DIE_ECO=
 
 # ----------------------------------------------------------------------------
 # Top level and project checks

@@ -17,6 +17,15 @@ SLICE_LEFS   := $(CELL_LEFS) $(foreach macro,fakeram_256x64 fakeram_256x128 fake
 # Inputs
 # ----------------------------------------------------------------------------
 
+# The die handed off is the final top of the ECO that DIE_ECO names, or the
+# base's final top when DIE_ECO is empty. Flat timing, the die's scan shift,
+# the gate reset run, the PHY drop and the top's spares judge that die. The
+# checks of the base's synthesis and placement, of the SRAM clocks and of the
+# slice read the base whatever DIE_ECO says.
+DIE_ECO     ?= eco1
+DIE_TOP_DIR := $(if $(DIE_ECO),$(BUILD)/$(DIE_ECO)/layout/aurochs_dbf,$(BUILD)/aurochs_dbf)
+export DIE_ECO
+
 SLICE_NETLIST    ?= $(BUILD)/dbf_slice/1_synth.v
 TOP_NETLIST      ?= $(BUILD)/aurochs_dbf/1_synth.v
 SLICE_PLACED_DEF ?= $(BUILD)/dbf_slice/3_3_place.def
@@ -25,9 +34,9 @@ TOP_PLACED_DEF   ?= $(BUILD)/aurochs_dbf/layout/3_3_place.def
 SLICE_ABSTRACT   ?= $(BUILD)/dbf_slice/dbf_slice.lef
 STITCHED_NETLIST ?= $(BUILD)/dbf_slice/3_2_stitch.v
 SCAN_CHAINS      ?= $(BUILD)/dbf_slice/3_2_scan_chains.txt
-IR_DIR           ?= $(BUILD)/signoff/aurochs_dbf/ir
+IR_DIR           ?= $(BUILD)/signoff/aurochs_dbf$(DIE_ECO:%=_%)/ir
 IR_LIBERTY       ?= views/element_phy/element_phy_tt.lib
-FLAT_TOP_DIR     ?= $(BUILD)/aurochs_dbf
+FLAT_TOP_DIR     ?= $(DIE_TOP_DIR)
 FLAT_SLICE_DIR   ?= $(BUILD)/dbf_slice
 FLAT_SDC         ?= constraints/aurochs_dbf.func.sdc
 FLAT_LOG         ?= $(CHECKS_DIR)/flat_timing.log
@@ -36,13 +45,22 @@ FLAT_REPORTS     ?= $(basename $(FLAT_LOG))
 TOP_STITCHED_NETLIST ?= $(BUILD)/aurochs_dbf/layout/3_2_stitch.v
 TOP_SCAN_CHAINS      ?= $(BUILD)/aurochs_dbf/layout/3_2_scan_chains.txt
 SLICE_FINAL_NETLIST  ?= $(BUILD)/dbf_slice/6_final.v
-TOP_FINAL_NETLIST    ?= $(BUILD)/aurochs_dbf/6_final.v
+TOP_FINAL_NETLIST    ?= $(DIE_TOP_DIR)/6_final.v
+BASE_FINAL_NETLIST   ?= $(BUILD)/aurochs_dbf/6_final.v
 SLICE_FINAL_DEF      ?= $(BUILD)/dbf_slice/6_final.def
-TOP_FINAL_DEF        ?= $(BUILD)/aurochs_dbf/6_final.def
+TOP_FINAL_DEF        ?= $(DIE_TOP_DIR)/6_final.def
 SLICE_FINAL_GDS      ?= $(BUILD)/dbf_slice/6_final.gds
-TOP_FINAL_GDS        ?= $(BUILD)/aurochs_dbf/6_final.gds
+TOP_FINAL_GDS        ?= $(DIE_TOP_DIR)/6_final.gds
 SLICE_SPARE_BOXES    ?= $(BUILD)/dbf_slice/3_1_spares.boxes
 TOP_SPARE_BOXES      ?= $(BUILD)/aurochs_dbf/layout/3_1_spares.boxes
+TOP_CHANGES          ?= $(if $(DIE_ECO),eco/$(DIE_ECO)/$(DIE_ECO).changes)
+
+# The base's chain list holds for the ECO's netlist, which keeps every flop,
+# the spares among them, on its chain. The base die shifts and resets on its
+# stitched and synthesized netlists as in release 1.3.
+DIE_SCAN_NETLIST     ?= $(if $(DIE_ECO),$(TOP_FINAL_NETLIST),$(TOP_STITCHED_NETLIST))
+DIE_RESET_NETLIST    ?= $(if $(DIE_ECO),$(TOP_FINAL_NETLIST),$(TOP_NETLIST))
+DIE_RESET_STITCHED   ?= $(if $(DIE_ECO),yes)
 
 # need FILES,CHECK: a missing input fails that check
 need = @for file in $(1); do test -f $$file || { echo "CHECK $(2) FAIL - - (missing $$file)"; exit 1; }; done
@@ -108,7 +126,7 @@ check-flat-timing:
 SRAMS := fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeram7_64x28
 
 check-sram-clocks:
-	$(CHECK)/sram_clocks.py --netlist $(SLICE_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
+	$(CHECK)/sram_clocks.py --netlist $(SLICE_FINAL_NETLIST) $(BASE_FINAL_NETLIST) \
 	  --lef $(CELL_LEFS) $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) --srams $(SRAMS) --clock clk
 
 # Clock arrival at registers, by gate, and at SRAMs, with the slack of the
@@ -169,7 +187,7 @@ spare_views_slice = --level dbf_slice --plan flow/settings/dbf_slice.spares --ne
   --lef $(SLICE_LEFS)
 spare_views_top = --level aurochs_dbf --plan flow/settings/aurochs_dbf.spares --netlist $(TOP_FINAL_NETLIST) \
   --def $(TOP_FINAL_DEF) --gds $(TOP_FINAL_GDS) --boxes $(TOP_SPARE_BOXES) --chains $(TOP_SCAN_CHAINS) \
-  --lef $(TOP_LEFS)
+  $(TOP_CHANGES:%=--changes %) --lef $(TOP_LEFS)
 SPARE_VIEWS = $(foreach level,$(SPARE_LEVELS),$(spare_views_$(level)))
 
 check-spares:
@@ -221,11 +239,13 @@ check-reset-sim: $(CELL_MODELS)/models.f
 	  $(abspath $(RESET_RTL) $(RESET_TB)) -f $(abspath $<))
 	@$(CHECK)/sim_verdict.py reset_sim $(CHECKS_DIR)/reset_rtl/sim.log $$(cat $(CHECKS_DIR)/reset_rtl/sim.status)
 
+# The die's top with the synthesized slice. The bench holds scan_en and
+# scan_in low; a stitched top's scan_out is judged as data (+stitched).
 check-reset-sim-gates: $(CELL_MODELS)/models.f
-	$(call need,$(TOP_NETLIST) $(SLICE_NETLIST),reset_sim_gates)
+	$(call need,$(DIE_RESET_NETLIST) $(SLICE_NETLIST),reset_sim_gates)
 	$(call simulate,tb_reset,$(CHECKS_DIR)/reset_gates, \
-	  $(GATE_SIM_OPTIONS) +check=reset_sim_gates $(abspath rtl/pkg/dbf_pkg.sv $(TOP_NETLIST) $(SLICE_NETLIST) \
-	  $(MACRO_MODELS) $(RESET_TB)) -f $(abspath $<))
+	  $(GATE_SIM_OPTIONS) +check=reset_sim_gates $(if $(DIE_RESET_STITCHED),+stitched) \
+	  $(abspath rtl/pkg/dbf_pkg.sv $(DIE_RESET_NETLIST) $(SLICE_NETLIST) $(MACRO_MODELS) $(RESET_TB)) -f $(abspath $<))
 	@$(CHECK)/sim_verdict.py reset_sim_gates $(CHECKS_DIR)/reset_gates/sim.log $$(cat $(CHECKS_DIR)/reset_gates/sim.status)
 
 # The chain list sets each chain's length.  The stitch makes every chain
@@ -245,11 +265,11 @@ DIE_CHAINS := $(CHECKS_DIR)/scan_die_chains.args
 PHY_STUB   := views/element_phy/element_phy_stub.v
 
 check-scan-shift-die: $(CELL_MODELS)/models.f
-	$(call need,$(TOP_STITCHED_NETLIST) $(TOP_SCAN_CHAINS) $(STITCHED_NETLIST) $(SCAN_CHAINS),scan_shift_die)
+	$(call need,$(DIE_SCAN_NETLIST) $(TOP_SCAN_CHAINS) $(STITCHED_NETLIST) $(SCAN_CHAINS),scan_shift_die)
 	@reason=$$(python3 tests/scan/die_chains.py $(SCAN_CHAINS) $(TOP_SCAN_CHAINS) 2>&1 > $(DIE_CHAINS)) || \
 	  { echo "CHECK scan_shift_die FAIL - - ($$reason)"; exit 1; }
 	$(call simulate,tb_scan_shift_die,$(CHECKS_DIR)/scan_die, \
-	  $(GATE_SIM_OPTIONS) $$(cat $(abspath $(DIE_CHAINS))) $(abspath $(TOP_STITCHED_NETLIST) $(STITCHED_NETLIST) \
+	  $(GATE_SIM_OPTIONS) $$(cat $(abspath $(DIE_CHAINS))) $(abspath $(DIE_SCAN_NETLIST) $(STITCHED_NETLIST) \
 	  $(MACRO_MODELS) $(PHY_STUB) tests/scan/tb_scan_shift_die.sv) -f $(abspath $<))
 	@$(CHECK)/sim_verdict.py scan_shift_die $(CHECKS_DIR)/scan_die/sim.log $$(cat $(CHECKS_DIR)/scan_die/sim.status)
 
@@ -292,6 +312,7 @@ check-slice-invariants: $(CELL_MODELS)/models.f
 
 # Every check runs, and any failure fails the target
 checks:
+	@echo "checks: die $(if $(DIE_ECO),of $(DIE_ECO),of the base) in $(DIE_TOP_DIR)"
 	@$(MAKE) --no-print-directory -k $(CHECK_TARGETS)
 
 CHECK_TESTS := $(foreach name,slvt_share utilization channels output_latency reset_sim scan_shift scan_shift_die phy_ir \

@@ -66,9 +66,9 @@ run() {
     exit 1
   fi
 }
-run short TOP_STITCHED_NETLIST="$netlist" TOP_SCAN_CHAINS="$work/short.txt"
-run wrong_clock TOP_STITCHED_NETLIST="$netlist" TOP_SCAN_CHAINS="$work/wrong_clock.txt"
-run cut TOP_STITCHED_NETLIST="$work/cut.v" TOP_SCAN_CHAINS="$chains"
+run short DIE_SCAN_NETLIST="$netlist" TOP_SCAN_CHAINS="$work/short.txt"
+run wrong_clock DIE_SCAN_NETLIST="$netlist" TOP_SCAN_CHAINS="$work/wrong_clock.txt"
+run cut DIE_SCAN_NETLIST="$work/cut.v" TOP_SCAN_CHAINS="$chains"
 
 # Only the chains named may fail, and every other must still shift
 clean='flops on clk, 0 wrong, 0 unknown; '
