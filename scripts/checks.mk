@@ -315,8 +315,8 @@ checks:
 	@echo "checks: die $(if $(DIE_ECO),of $(DIE_ECO),of the base) in $(DIE_TOP_DIR)"
 	@$(MAKE) --no-print-directory -k $(CHECK_TARGETS)
 
-CHECK_TESTS := $(foreach name,slvt_share utilization channels output_latency reset_sim scan_shift scan_shift_die phy_ir \
-                 slice_invariants handoff_sdc sram_clocks spares, \
+CHECK_TESTS := $(foreach name,slvt_share utilization channels output_latency reset_sim reset_sim_gates scan_shift \
+                 scan_shift_die phy_ir slice_invariants handoff_sdc sram_clocks spares, \
                  tests/scripts/$(name)_fails.sh)
 
 test-checks:
