@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# spares_fails.sh : spare-cell check rejects a lost spare and a joined input
+# spares_fails.sh : spare-cell check rejects lost spares and stray joins
 # ============================================================================
 set -euo pipefail
 
@@ -157,7 +157,82 @@ fi
 grep -qF "CHECK spares FAIL - 0 (dbf_slice: missing $work/none.gds)" "$work/missing.log" || {
   echo "spares_fails: the missing GDS failed for another reason"; cat "$work/missing.log"; exit 1; }
 
+# ----------------------------------------------------------------------------
+# ECO die
+# ----------------------------------------------------------------------------
+
+# The top's final views of the ECO with its change list, and a copy in which
+# the first join of a used spare gate's input was never made: the pin stays
+# on the tie net that the plan gives it, in the netlist and the DEF.
+eco=${DIE_ECO-eco1}
+cases="removed joined missing"
+if [[ -n $eco ]]; then
+  eco_dir=${ECO_TOP_DIR:-$build/$eco/layout/aurochs_dbf}
+  for file in "$eco_dir/6_final.v" "$eco_dir/6_final.def" "$eco_dir/6_final.gds"; do
+    test -f "$file" || { echo "spares_fails: missing $file"; exit 1; }
+  done
+  python3 - "$eco_dir" "eco/$eco/$eco.changes" flow/settings/aurochs_dbf.spares "$work" <<'EOF'
+import re
+import sys
+from pathlib import Path
+
+folder, changes, plan, work = sys.argv[1:]
+verilog = Path(f"{folder}/6_final.v").read_text()
+layout = Path(f"{folder}/6_final.def").read_text()
+ties = {}
+for line in Path(plan).read_text().splitlines():
+    words = line.split()
+    if len(words) == 5 and words[0] == "cell":
+        ties[words[1]] = words[4]
+
+found = None
+for number, line in enumerate(Path(changes).read_text().splitlines(), 1):
+    words = line.split("#", 1)[0].split()
+    if len(words) == 4 and words[0] == "join":
+        match = re.fullmatch(r"spare_(\w+)_([a-z]+)_\d+", words[1])
+        if match and match.group(2) in ties and match.group(2) != "flop" and not words[2].startswith("Y"):
+            found = words[1], words[2], words[3], f"spare_{match.group(1)}_{ties[match.group(2)]}", number
+            break
+if found is None:
+    sys.exit(f"spares_fails: {changes} joins no input of a spare gate")
+name, pin, net, tie, number = found
+
+cell = re.search(rf"^ *\w+ {name} \((.*?)\);", verilog, re.M | re.S)
+if not cell or f".{pin}({net})" not in cell.group(1):
+    sys.exit(f"spares_fails: {name}/{pin} is not on {net} in the ECO netlist")
+body = cell.group(1).replace(f".{pin}({net})", f".{pin}({tie})")
+Path(f"{work}/eco_unjoined.v").write_text(verilog[:cell.start(1)] + body + verilog[cell.end(1):])
+
+text, count = re.subn(rf"^( *- {re.escape(net)} .*?) \( {name} {pin} \)", r"\1", layout, count=1, flags=re.M)
+text, added = re.subn(rf"^( *- {re.escape(tie)}\b)", rf"\1 ( {name} {pin} )", text, count=1, flags=re.M)
+if count != 1 or added != 1:
+    sys.exit(f"spares_fails: no DEF net {net} with {name} {pin}, or no DEF net {tie}")
+Path(f"{work}/eco_unjoined.def").write_text(text)
+Path(f"{work}/eco_unjoined.expect").write_text(f"{name}/{pin} on {tie}, not {net} ({Path(changes).name} line {number})")
+EOF
+
+  eco_check() {
+    make --no-print-directory check-spares SPARE_LEVELS=top TOP_FINAL_NETLIST="$2" TOP_FINAL_DEF="$3" \
+      TOP_FINAL_GDS="$eco_dir/6_final.gds" TOP_CHANGES="eco/$eco/$eco.changes" > "$work/$1.log" 2>&1
+  }
+  eco_check eco "$eco_dir/6_final.v" "$eco_dir/6_final.def" || {
+    echo "spares_fails: the $eco views with their change list failed"; cat "$work/eco.log"; exit 1; }
+  if eco_check eco_unjoined "$work/eco_unjoined.v" "$work/eco_unjoined.def"; then
+    echo "spares_fails: the eco_unjoined case passed"; cat "$work/eco_unjoined.log"; exit 1
+  fi
+  line=$(grep '^CHECK spares ' "$work/eco_unjoined.log" || true)
+  [[ $line == "CHECK spares FAIL 1 0 (aurochs_dbf: $(cat "$work/eco_unjoined.expect"))" ]] || {
+    echo "spares_fails: the eco_unjoined case failed for another reason (expected: $(cat "$work/eco_unjoined.expect"))"
+    cat "$work/eco_unjoined.log"; exit 1; }
+  cases="$cases eco_unjoined"
+else
+  echo "spares_fails: DIE_ECO is empty, no ECO views to spoil"
+fi
+
 echo "spares_fails: the unchanged $stage views passed, $(grep '^CHECK' "$work/good.log")"
-for case in removed joined missing; do
+if [[ -n $eco ]]; then
+  echo "spares_fails: the $eco views passed, $(grep '^CHECK' "$work/eco.log")"
+fi
+for case in $cases; do
   echo "spares_fails: $case rejected, $(grep '^CHECK' "$work/$case.log")"
 done
