@@ -21,6 +21,22 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Drivers of a net, cell outputs and input ports, but the pins in skip
+proc net_drivers {net {skip {}}} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![dict exists $skip [pin_name $iterm]]} {
+      lappend drivers [pin_name $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend drivers [$bterm getName]
+    }
+  }
+  return $drivers
+}
+
 # ----------------------------------------------------------------------------
 # Change list
 # ----------------------------------------------------------------------------
@@ -120,6 +136,8 @@ foreach line [split [read $stream] "\n"] {
     lappend errors "line $number: $name is on [$old_net getName], cut it first"
   } elseif {[dict exists $cut $name] && [dict get $cut $name] eq $net} {
     lappend errors "line $number: $name is cut from $net_name and joined to it again"
+  } elseif {[$iterm isOutputSignal] && [llength [net_drivers $net $cut]]} {
+    lappend errors "line $number: $name would drive $net_name beside [lindex [net_drivers $net $cut] 0]"
   } else {
     dict set joined $name $net
     lappend changes [list join $iterm NULL $net $number]
@@ -561,6 +579,9 @@ dict for {name net} $touched {
     if {[llength $pieces] > 1} {
       lappend faults "open, its pins in [llength $pieces] pieces"
     }
+  }
+  if {[llength [net_drivers $net]] > 1} {
+    lappend faults "driven by [join [net_drivers $net] { and }]"
   }
   dict set net_faults $name [list $faults $piece_of]
 }

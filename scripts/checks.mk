@@ -20,8 +20,8 @@ SLICE_LEFS   := $(CELL_LEFS) $(foreach macro,fakeram_256x64 fakeram_256x128 fake
 # The die handed off is the final top of the ECO that DIE_ECO names, or the
 # base's final top when DIE_ECO is empty. Flat timing, the die's scan shift,
 # the gate reset run, the PHY drop and the top's spares judge that die. The
-# checks of the base's synthesis and placement, of the SRAM clocks and of the
-# slice read the base whatever DIE_ECO says.
+# checks of the base's synthesis and placement and of the slice read the base
+# whatever DIE_ECO says, and the SRAM clocks are judged on both tops.
 DIE_ECO     ?= eco1
 DIE_TOP_DIR := $(if $(DIE_ECO),$(BUILD)/$(DIE_ECO)/layout/aurochs_dbf,$(BUILD)/aurochs_dbf)
 export DIE_ECO
@@ -126,7 +126,7 @@ check-flat-timing:
 SRAMS := fakeram_256x64 fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeram7_64x28
 
 check-sram-clocks:
-	$(CHECK)/sram_clocks.py --netlist $(SLICE_FINAL_NETLIST) $(BASE_FINAL_NETLIST) \
+	$(CHECK)/sram_clocks.py --netlist $(SLICE_FINAL_NETLIST) $(sort $(BASE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)) \
 	  --lef $(CELL_LEFS) $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef) --srams $(SRAMS) --clock clk
 
 # Clock arrival at registers, by gate, and at SRAMs, with the slack of the

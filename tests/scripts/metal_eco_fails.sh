@@ -93,4 +93,8 @@ expect_fail base_net "$work/base_net.changes" "" "net $base_net exists already" 
 
 expect_fail undriven "$eco" undriven "$new_net has 0 drivers" aurochs_dbf
 
-echo "metal_eco_fails: missing pin, dropped pin, unwired pin, moved cell, missing net, base net and undriven net rejected"
+# A spare output joined to a base net that has a driver already
+{ cat "$eco"; echo "join spare_cfg_buf_0 Y $base_net"; } > "$work/second_driver.changes"
+expect_fail second_driver "$work/second_driver.changes" "" "spare_cfg_buf_0/Y would drive $base_net beside" aurochs_dbf
+
+echo "metal_eco_fails: missing pin, dropped pin, unwired pin, moved cell, missing net, base net, undriven net and second driver rejected"

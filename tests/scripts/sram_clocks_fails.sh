@@ -49,11 +49,11 @@ EOF
 # Runs
 # ----------------------------------------------------------------------------
 
-make --no-print-directory check-sram-clocks SLICE_FINAL_NETLIST="$slice" BASE_FINAL_NETLIST="$top" \
+make --no-print-directory check-sram-clocks SLICE_FINAL_NETLIST="$slice" BASE_FINAL_NETLIST="$top" TOP_FINAL_NETLIST="$top" \
   > "$work/good.log" 2>&1 || { echo "sram_clocks_fails: the unchanged netlists failed"; cat "$work/good.log"; exit 1; }
 
 for case in gated stray; do
-  if make --no-print-directory check-sram-clocks SLICE_FINAL_NETLIST="$work/$case.v" BASE_FINAL_NETLIST="$top" \
+  if make --no-print-directory check-sram-clocks SLICE_FINAL_NETLIST="$work/$case.v" BASE_FINAL_NETLIST="$top" TOP_FINAL_NETLIST="$top" \
        > "$work/$case.log" 2>&1; then
     echo "sram_clocks_fails: the $case case passed"
     exit 1
@@ -62,7 +62,7 @@ for case in gated stray; do
     echo "sram_clocks_fails: the $case case failed for another reason"; cat "$work/$case.log"; exit 1; }
 done
 
-if make --no-print-directory check-sram-clocks SLICE_FINAL_NETLIST="$work/none.v" BASE_FINAL_NETLIST="$top" \
+if make --no-print-directory check-sram-clocks SLICE_FINAL_NETLIST="$work/none.v" BASE_FINAL_NETLIST="$top" TOP_FINAL_NETLIST="$top" \
      > "$work/missing.log" 2>&1; then
   echo "sram_clocks_fails: a missing netlist passed"
   exit 1
