@@ -138,6 +138,25 @@ handoff-replay-tests:
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Mask list of an ECO
+# ----------------------------------------------------------------------------
+
+# The ECO's GDS against the base's, layer by layer and cell by cell: only
+# metal and via layers may differ, and no cell may be added, removed or
+# moved. The report lists every layer of the two files by its name in the
+# kit's layer map.
+MASK_BASE_GDS    ?= $(BUILD)/aurochs_dbf/6_final.gds
+MASK_ECO_GDS     ?= $(BUILD)/eco1/layout/aurochs_dbf/6_final.gds
+MASK_LIST_REPORT ?= $(BUILD)/checks/mask_list.txt
+MASK_PYTHON      ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: check-mask-list
+check-mask-list:
+	@mkdir -p $(dir $(MASK_LIST_REPORT))
+	$(MASK_PYTHON) scripts/checks/mask_list.py --base $(MASK_BASE_GDS) --eco $(MASK_ECO_GDS) \
+	  --platform $(PLATFORM_DIR) -o $(MASK_LIST_REPORT)
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
