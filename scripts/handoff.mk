@@ -3,12 +3,34 @@
 # ============================================================================
 
 HANDOFF        ?= $(BUILD)/handoff
-HANDOFF_TOP     = $(BUILD)/aurochs_dbf
 HANDOFF_SLICE   = $(BUILD)/dbf_slice
 HANDOFF_VIEWS   = $(SLICE_VIEWS_DIR)
 HANDOFF_REPORTS = $(FLAT_REPORTS)
 PHY_VIEW_DIR   := views/element_phy
 PHY_VIEW_FILES := element_phy.lef element_phy_ss.lib element_phy_tt.lib element_phy_ff.lib element_phy_stub.v
+
+# ----------------------------------------------------------------------------
+# Die of an ECO
+# ----------------------------------------------------------------------------
+
+# The die handed off is the metal-only ECO that HANDOFF_ECO names, routed on
+# the base release's final top, and HANDOFF_ECO= hands off the base itself.
+# The ECO's sign-off run and flat reports then stand in for the base's, and
+# the base is confirmed by its checksums, never rebuilt.
+HANDOFF_ECO          ?= eco1
+HANDOFF_BASE          = $(BUILD)/aurochs_dbf
+HANDOFF_BASE_RELEASE := 1.3
+HANDOFF_BASE_COMMIT  := 617db7e
+HANDOFF_ECO_DIR       = $(BUILD)/$(HANDOFF_ECO)/layout
+HANDOFF_TOP           = $(if $(HANDOFF_ECO),$(HANDOFF_ECO_DIR)/aurochs_dbf,$(HANDOFF_BASE))
+TOP_SIGNOFF          ?= $(BUILD)/signoff/aurochs_dbf$(if $(HANDOFF_ECO),_$(HANDOFF_ECO))
+
+# The flat timing check times the ECO's die, into reports of its own, so that
+# the base's reports can never pass for the ECO's.
+ifneq ($(HANDOFF_ECO),)
+FLAT_TOP_DIR ?= $(HANDOFF_TOP)
+FLAT_LOG     ?= $(BUILD)/checks/$(HANDOFF_ECO)/flat_timing.log
+endif
 
 # ----------------------------------------------------------------------------
 # Files taken from the build
@@ -43,7 +65,8 @@ HANDOFF_TIMED = $(foreach dir,$(HANDOFF_TOP) $(HANDOFF_SLICE),$(addprefix $(dir)
 handoff_list = for name in $$(LC_ALL=C ls | grep -vx MANIFEST); do \
   printf '%12d  %s  %s\n' $$(stat -c %s $$name) $$(sha256sum $$name | cut -c1-64) $$name; done
 
-.PHONY: handoff handoff-collect handoff-check-sdc handoff-replay handoff-replay-top handoff-replay-tests
+.PHONY: handoff handoff-collect handoff-check-sdc handoff-replay handoff-replay-top handoff-replay-tests \
+        handoff-check-eco handoff-mask-test
 
 # ----------------------------------------------------------------------------
 # Constraints that stand alone
@@ -107,7 +130,6 @@ handoff-replay:
 # top's sign-off report within 1 ps. The folder's own figures are shown
 # beside, and their session must read the SDC as written.
 HANDOFF_STA            ?= sta
-TOP_SIGNOFF            ?= $(BUILD)/signoff/aurochs_dbf
 HANDOFF_REPLAY_TOP_LOG ?= $(BUILD)/handoff_replay_top.log
 replay_top_log          = $(basename $(HANDOFF_REPLAY_TOP_LOG))_$(1).log
 
@@ -145,7 +167,7 @@ handoff-replay-tests:
 # metal and via layers may differ, and no cell may be added, removed or
 # moved. The report lists every layer of the two files by its name in the
 # kit's layer map.
-MASK_BASE_GDS    ?= $(BUILD)/aurochs_dbf/6_final.gds
+MASK_BASE_GDS    ?= $(HANDOFF_BASE)/6_final.gds
 MASK_ECO_GDS     ?= $(BUILD)/eco1/layout/aurochs_dbf/6_final.gds
 MASK_LIST_REPORT ?= $(BUILD)/checks/mask_list.txt
 MASK_PYTHON      ?= $(or $(PYTHON_EXE),python3)
@@ -156,21 +178,66 @@ check-mask-list:
 	$(MASK_PYTHON) scripts/checks/mask_list.py --base $(MASK_BASE_GDS) --eco $(MASK_ECO_GDS) \
 	  --platform $(PLATFORM_DIR) -o $(MASK_LIST_REPORT)
 
+# The failure test on copies of the ECO's die, besides its layouts from the
+# kit's cells
+handoff-mask-test:
+	ECO_GDS=$(abspath $(HANDOFF_TOP))/6_final.gds BASE_GDS=$(abspath $(MASK_BASE_GDS)) \
+	  WORK=$(abspath $(BUILD))/checks/tests/mask_list bash tests/scripts/mask_list_fails.sh
+
+# ----------------------------------------------------------------------------
+# Base of the ECO
+# ----------------------------------------------------------------------------
+
+# The ECO must start from the base's final DEF, carry the base's slice views
+# unchanged, and be the layout that its own sign-off run timed. The base's
+# files must be those that its sign-off runs judged.
+HANDOFF_ECO_SLICE = $(HANDOFF_SLICE)/6_final.gds:6_final.gds \
+  $(foreach view,dbf_slice.lef dbf_slice_ss.lib dbf_slice_tt.lib dbf_slice_ff.lib,$(HANDOFF_VIEWS)/$(view):$(view))
+HANDOFF_BASE_FILES = $(HANDOFF_BASE)/6_final.gds $(HANDOFF_BASE)/6_final.def \
+  $(HANDOFF_SLICE)/6_final.gds $(HANDOFF_SLICE)/6_final.def
+HANDOFF_BASE_REPORTS = $(BUILD)/signoff/aurochs_dbf/report.json $(BUILD)/signoff/dbf_slice/report.json
+
+handoff-check-eco:
+	@test -n "$(HANDOFF_ECO)" || { echo "handoff: HANDOFF_ECO names no ECO"; exit 1; }
+	@for name in start.def 6_final.def 6_final.gds 6_final.v 6_final_slow.spef 6_final_fast.spef; do \
+	  test -s $(HANDOFF_TOP)/$$name || { echo "handoff: no $(HANDOFF_TOP)/$$name (make eco ECO=$(HANDOFF_ECO))"; exit 1; }; \
+	done
+	@cmp -s $(HANDOFF_TOP)/start.def $(HANDOFF_BASE)/6_final.def || \
+	  { echo "handoff: $(HANDOFF_ECO) did not start from $(HANDOFF_BASE)/6_final.def"; exit 1; }
+	@for pair in $(HANDOFF_ECO_SLICE); do \
+	  cmp -s $${pair%:*} $(HANDOFF_ECO_DIR)/dbf_slice/$${pair##*:} || \
+	    { echo "handoff: $(HANDOFF_ECO_DIR)/dbf_slice/$${pair##*:} is not $${pair%:*}"; exit 1; }; \
+	done
+	python3 scripts/handoff/signed_off.py --report $(TOP_SIGNOFF)/report.json --name aurochs_dbf_$(HANDOFF_ECO) \
+	  --file $(HANDOFF_TOP)/6_final.def --if-recorded $(HANDOFF_TOP)/6_final.gds
+	python3 scripts/handoff/signed_off.py --report $(HANDOFF_BASE_REPORTS) --file $(HANDOFF_BASE_FILES)
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-# After make signoff both layouts are up to date, so the first two steps only
-# confirm them.
+# After make signoff both layouts are up to date, so the first two steps of
+# the base's hand-off only confirm them. An ECO's hand-off checks its base
+# instead, since the layout stages would rebuild the frozen base on any newer
+# flow script.
 handoff:
-	$(MAKE) --no-print-directory gds LEVEL=dbf_slice
-	$(MAKE) --no-print-directory top-gds
+	$(if $(HANDOFF_ECO),,$(MAKE) --no-print-directory gds LEVEL=dbf_slice)
+	$(if $(HANDOFF_ECO),,$(MAKE) --no-print-directory top-gds)
+	$(if $(HANDOFF_ECO),$(MAKE) --no-print-directory handoff-check-eco)
 	$(MAKE) --no-print-directory handoff-collect
 	$(MAKE) --no-print-directory handoff-replay
 	$(MAKE) --no-print-directory handoff-replay-top
 	$(MAKE) --no-print-directory handoff-replay-tests
+	$(if $(HANDOFF_ECO),$(MAKE) --no-print-directory handoff-mask-test)
+
+# The spare report reads the die's final views, the ECO's where there is one.
+handoff-collect: TOP_FINAL_NETLIST = $(HANDOFF_TOP)/6_final.v
+handoff-collect: TOP_FINAL_DEF     = $(HANDOFF_TOP)/6_final.def
+handoff-collect: TOP_FINAL_GDS     = $(HANDOFF_TOP)/6_final.gds
 
 handoff-collect:
+	@test "$(abspath $(FLAT_TOP_DIR))" = "$(abspath $(HANDOFF_TOP))" || \
+	  { echo "handoff: the flat reports time $(FLAT_TOP_DIR), not $(HANDOFF_TOP)"; exit 1; }
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 
 	@for pair in $(HANDOFF_FILES); do \
@@ -207,12 +274,18 @@ handoff-collect:
 
 	python3 scripts/spare_report.py $(foreach level,slice top,$(spare_views_$(level))) -o $(HANDOFF)/spare_report.rst
 	@cmp -s $(HANDOFF)/spare_report.rst $(SPARE_REPORT) || \
-	  echo "handoff: $(SPARE_REPORT) differs from this build's spare report (make spare-report, then commit it)"
+	  echo "handoff: $(SPARE_REPORT) differs from this build's spare report$(if $(HANDOFF_ECO), of $(HANDOFF_ECO)'s views, (make spare-report, then commit it))"
+
+	$(if $(HANDOFF_ECO),$(MAKE) --no-print-directory check-mask-list MASK_ECO_GDS=$(HANDOFF_TOP)/6_final.gds \
+	  MASK_LIST_REPORT=$(HANDOFF)/mask_list.txt)
+	$(if $(HANDOFF_ECO),python3 scripts/handoff/signed_off.py --report $(HANDOFF_BASE_REPORTS) \
+	  --file $(HANDOFF_BASE_FILES) --commit $(HANDOFF_BASE_COMMIT) -o $(HANDOFF)/base_sha256.txt \
+	  --title "Base of $(HANDOFF_ECO): final top and slice of release $(HANDOFF_BASE_RELEASE)")
 
 	@empty=$$(find $(HANDOFF) -type f -empty); test -z "$$empty" || { echo "handoff: empty $$empty"; exit 1; }
 	@commit=$$(git rev-parse --short HEAD 2>/dev/null || echo unknown); \
 	  test -z "$$(git status --porcelain --untracked-files=no 2>/dev/null)" || commit="$$commit with local changes"; \
 	  cd $(HANDOFF) && { \
-	    echo "# Aurochs-DBF hand-off, commit $$commit: bytes, sha256, file"; \
+	    echo "# Aurochs-DBF hand-off$(if $(HANDOFF_ECO), of $(HANDOFF_ECO) on release $(HANDOFF_BASE_RELEASE)), commit $$commit: bytes, sha256, file"; \
 	    $(handoff_list); } > MANIFEST
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/MANIFEST) - 1)) files and MANIFEST in $(HANDOFF)"
