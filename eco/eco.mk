@@ -70,3 +70,17 @@ $(ECO_FINAL)/6_final.gds: $(ECO_ROOT)/layout.sum
 eco-layout: $(ECO_FINAL)/6_final.gds
 
 eco: eco-sources eco-synth eco-layout
+
+# ----------------------------------------------------------------------------
+# Faults of the ECO's sign-off
+# ----------------------------------------------------------------------------
+
+# The patched bench must fail on the frozen design: sign-off plants the base
+# RTL in the copy, and the base's final netlist in place of the patched
+# synthesis, each in a copy of the project and build of its own.
+.PHONY: eco-fault-base-rtl eco-fault-base-netlist
+eco-fault-base-rtl:
+	cp -r rtl/. $(ECO_SRC)/rtl/
+
+eco-fault-base-netlist:
+	cp $(TOP_OUT)/6_final.v $(ECO_SYNTH)/1_synth.v

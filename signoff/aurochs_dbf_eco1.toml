@@ -67,3 +67,20 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 26
+
+# ----------------------------------------------------------------------------
+# The patched bench on the frozen design
+# ----------------------------------------------------------------------------
+
+# The bench must fail on the base RTL and on the base's final netlist, at its
+# SWITCHED and ID checks.
+[[fault]]
+name  = "base_rtl"
+build = "make eco-fault-base-rtl"
+fails = "bench"
+
+[[fault]]
+name  = "base_netlist"
+build = "make eco-fault-base-netlist"
+fails = "gatesim"
+needs = ["build/aurochs_dbf/6_final.v"]
