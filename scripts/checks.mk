@@ -67,7 +67,7 @@ need = @for file in $(1); do test -f $$file || { echo "CHECK $(2) FAIL - - (miss
 
 CHECK_TARGETS := check-flat-timing check-slvt-share check-utilization-placed check-utilization-routed check-channels \
                  check-output-latency check-reset-sim check-reset-sim-gates check-scan-shift check-scan-shift-die \
-                 check-phy-ir check-slice-invariants check-sram-clocks check-spares
+                 check-phy-ir check-slice-invariants check-sram-clocks check-spares check-mask-list
 
 .PHONY: checks test-checks $(CHECK_TARGETS)
 
@@ -316,7 +316,7 @@ checks:
 	@$(MAKE) --no-print-directory -k $(CHECK_TARGETS)
 
 CHECK_TESTS := $(foreach name,slvt_share utilization channels output_latency reset_sim reset_sim_gates scan_shift \
-                 scan_shift_die phy_ir slice_invariants handoff_sdc sram_clocks spares, \
+                 scan_shift_die phy_ir slice_invariants handoff_sdc sram_clocks spares mask_list, \
                  tests/scripts/$(name)_fails.sh)
 
 test-checks:

@@ -168,7 +168,7 @@ handoff-replay-tests:
 # moved. The report lists every layer of the two files by its name in the
 # kit's layer map.
 MASK_BASE_GDS    ?= $(HANDOFF_BASE)/6_final.gds
-MASK_ECO_GDS     ?= $(BUILD)/eco1/layout/aurochs_dbf/6_final.gds
+MASK_ECO_GDS     ?= $(BUILD)/$(HANDOFF_ECO)/layout/aurochs_dbf/6_final.gds
 MASK_LIST_REPORT ?= $(BUILD)/checks/mask_list.txt
 MASK_PYTHON      ?= $(or $(PYTHON_EXE),python3)
 
