@@ -71,6 +71,19 @@ eco-layout: $(ECO_FINAL)/6_final.gds
 
 eco: eco-sources eco-synth eco-layout
 
+# The ECO's new nets and the spares around them, on its final DEF
+ECO_IMAGE ?= runs/images/aurochs_dbf_$(ECO).png
+
+.PHONY: eco-image
+eco-image: $(ECO_FINAL)/6_final.gds
+	@mkdir -p $(dir $(ECO_IMAGE))
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(abspath flow) RESULTS_DIR=$(abspath $(ECO_FINAL)) \
+	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=aurochs_dbf THREADS=$(THREADS) SLICE_VIEWS_DIR=$(abspath $(ECO_LAYOUT))/dbf_slice \
+	DEF_FILE=$(abspath $(ECO_FINAL))/6_final.def ECO_NET_PREFIX=$(ECO)_ IMAGE_RESOLUTION=0.04 \
+	IMAGE_FILE=$(abspath $(ECO_IMAGE)) $(OPENROAD) -exit -no_init -no_splash scripts/eco_image.tcl \
+	  > $(ECO_ROOT)/image.log 2>&1 || { tail -20 $(ECO_ROOT)/image.log; exit 1; }
+	grep '^eco image' $(ECO_ROOT)/image.log
+
 # ----------------------------------------------------------------------------
 # Faults of the ECO's sign-off
 # ----------------------------------------------------------------------------
