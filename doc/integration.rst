@@ -436,9 +436,16 @@ The following figures and views are not final.
 9 Hand-Off Views
 ================
 
-``make handoff`` confirms that both layouts are up to date after ``make
-signoff`` and collects their views in ``build/handoff``. It stops, naming the
-file, when a view is missing or empty. The following table lists the files.
+``make handoff`` collects the views of the die that is handed off in
+``build/handoff``. From release 1.4 that die is revision 0x02, the top of
+eco1 routed on the final top of release 1.3 (section 1.3), so every die file
+comes from eco1's folder and the slice files from the release's layout,
+which eco1 leaves as it is. Before it collects, it checks that eco1 started
+from the base's final DEF, that its slice views are the base's, and that the
+base's layouts and eco1's DEF are the files that their sign-off runs judged.
+``HANDOFF_ECO=`` hands off the base die instead, after confirming that both
+layouts are up to date. The collection stops, naming the file, when a view is
+missing or empty. The following table lists the files.
 
 =================================  ===================================================================
 File                               Content
@@ -459,7 +466,9 @@ File                               Content
 ``element_phy_stub.v``             PHY port stub
 ``flat_timing_ss.rpt``             both levels flat with the PHY, setup at SS
 ``flat_timing_ff.rpt``             both levels flat with the PHY, hold at FF
-``spare_report.rst``               spare cells of both levels by cluster (section 9.2)
+``spare_report.rst``               spare cells of both levels by cluster, used and free (section 9.2)
+``mask_list.txt``                  every GDS layer of the die against the base's, with the changed ones
+``base_sha256.txt``                sha256 of the base's final layouts, with the base release's commit
 ``README.txt``                     the notes of this section for the integrator
 ``MANIFEST``                       size and sha256 of every file, and the commit
 =================================  ===================================================================
@@ -499,8 +508,12 @@ The collection makes the following checks on the way.
   sign-off from that of the top's registers alone, which came about 28 ps
   later at SS in release 1.1. In release 1.3 the second session's figures
   lay up to 65.4 ps from sign-off's (output setup at SS; run record
-  "Release 1.3 Sign-Off Run", section 6). The report is read from ``build/signoff/aurochs_dbf``, and
+  "Release 1.3 Sign-Off Run", section 6). The report is read from eco1's
+  sign-off run, ``build/signoff/aurochs_dbf_eco1``, and
   ``TOP_SIGNOFF=FOLDER`` names another sign-off run of the same layout.
+* The mask list compares the die's GDS with the base's, layer by layer and
+  cell by cell. Only metal and via layers may differ, and no cell may be
+  added, removed or moved (``make check-mask-list``).
 * The PHY views are written again from the data-sheet table of the PHY
   views document and must match the views that both layouts used.
 * The port budgets are read from the slice's constraints (1000 ps period,
