@@ -170,7 +170,7 @@ signoff:
 	cmp $(BUILD)/aurochs_dbf/layout/power_sources.toml signoff/aurochs_dbf.sources.toml \
 	  || failed="$$failed bump-list"; \
 	$(SIGNOFF) run signoff/aurochs_dbf.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || failed="$$failed signoff-top"; \
-	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	$(MAKE) --no-print-directory eco-top || failed="$$failed eco-top"; \
 	$(SIGNOFF) run signoff/aurochs_dbf_$(ECO).toml -D build=$(BUILD) $(SIGNOFF_ARGS) || failed="$$failed signoff-$(ECO)"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	test -z "$$failed" || { echo "make signoff failed:$$failed"; exit 1; }

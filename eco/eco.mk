@@ -17,7 +17,7 @@ ECO_LIST   := eco/$(ECO)/$(ECO).changes
 ECO_DESIGN := $(ECO_ROOT)/aurochs_dbf_$(ECO).json
 ECO_COPIED := rtl tb model tests/cases designs/aurochs_dbf.json
 
-.PHONY: eco eco-sources eco-synth eco-layout
+.PHONY: eco-top eco-sources eco-synth eco-layout
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -69,7 +69,7 @@ $(ECO_FINAL)/6_final.gds: $(ECO_ROOT)/layout.sum
 
 eco-layout: $(ECO_FINAL)/6_final.gds
 
-eco: eco-sources eco-synth eco-layout
+eco-top: eco-sources eco-synth eco-layout
 
 # The ECO's new nets and the spares around them, on its final DEF
 ECO_IMAGE ?= runs/images/aurochs_dbf_$(ECO).png

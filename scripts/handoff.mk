@@ -200,7 +200,7 @@ HANDOFF_BASE_REPORTS = $(BUILD)/signoff/aurochs_dbf/report.json $(BUILD)/signoff
 handoff-check-eco:
 	@test -n "$(HANDOFF_ECO)" || { echo "handoff: HANDOFF_ECO names no ECO"; exit 1; }
 	@for name in start.def 6_final.def 6_final.gds 6_final.v 6_final_slow.spef 6_final_fast.spef; do \
-	  test -s $(HANDOFF_TOP)/$$name || { echo "handoff: no $(HANDOFF_TOP)/$$name (make eco ECO=$(HANDOFF_ECO))"; exit 1; }; \
+	  test -s $(HANDOFF_TOP)/$$name || { echo "handoff: no $(HANDOFF_TOP)/$$name (make eco-top ECO=$(HANDOFF_ECO))"; exit 1; }; \
 	done
 	@cmp -s $(HANDOFF_TOP)/start.def $(HANDOFF_BASE)/6_final.def || \
 	  { echo "handoff: $(HANDOFF_ECO) did not start from $(HANDOFF_BASE)/6_final.def"; exit 1; }

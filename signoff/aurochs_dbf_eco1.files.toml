@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The patched copy of the sources, its synthesis and the ECO's layout, all
-# written by make eco into the build folder
+# written by make eco-top into the build folder
 design = "$build/eco1/aurochs_dbf_eco1.json"
 
 [files]

@@ -26,7 +26,7 @@ stands in this folder:
 ==================  ===================================================================
 File                Content
 ==================  ===================================================================
-``rtl.patch``       RTL change, applied by ``make eco`` to a copy under the build folder
+``rtl.patch``       RTL change, applied by ``make eco-top`` to a copy under the build folder
 ``test.patch``      testbench change, applied after it
 ``eco1.changes``    spare connections, read by the metal-only ECO stage
 ==================  ===================================================================
