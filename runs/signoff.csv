@@ -13,6 +13,20 @@ aurochs_dbf,setup_slack_ns,0.216576
 aurochs_dbf,synth_cells,6252
 aurochs_dbf,timed_endpoints,12702
 aurochs_dbf,wire_length_um,160287
+aurochs_dbf_eco1,bench_element_msps,125
+aurochs_dbf_eco1,cell_area_um2,1608.33
+aurochs_dbf_eco1,core_area_um2,146460
+aurochs_dbf_eco1,die_area_um2,146714
+aurochs_dbf_eco1,excepted_endpoints,324
+aurochs_dbf_eco1,exceptions,10
+aurochs_dbf_eco1,hold_slack_ns,0.010101
+aurochs_dbf_eco1,max_delays_ns,1
+aurochs_dbf_eco1,period_ns,1
+aurochs_dbf_eco1,power_mw,337.48
+aurochs_dbf_eco1,setup_slack_ns,0.216541
+aurochs_dbf_eco1,synth_cells,6276
+aurochs_dbf_eco1,timed_endpoints,12706
+aurochs_dbf_eco1,wire_length_um,160807
 dbf_slice,bench_cycles,49314
 dbf_slice,bench_element_msps,125
 dbf_slice,cell_area_um2,5476.47
