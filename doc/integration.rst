@@ -20,9 +20,10 @@ copies of the hardened partition ``dbf_slice`` (``u_slice0`` to ``u_slice3``,
 eight elements each) and the PHY black box ``element_phy`` (``u_phy``). The
 design values below follow the outline derived at RTL freeze (Aurochs-DBF
 Design Specification, section 10.2). Measured figures come from the
-sign-off run of release 1.3 (commit 69dd65e, run record "Release 1.3
+sign-off run of release 1.4 (commit 0987a02, run record "Release 1.4
 Sign-Off Run") and from the layouts that it built, unless a figure names
-another run.
+another run. Release 1.4 hands off revision 0x02 of the die (section 1.3),
+whose figures equal those of release 1.3 except where a table says so.
 
 1.1 Outline
 -----------
@@ -353,7 +354,9 @@ Chain    Flops                         Clock    Length
 
 Chains 0 to 7 run from the die ports straight into the slices, with no top
 flop on them. The lengths are read from the chain lists that the stitch
-writes (``3_2_scan_chains.txt`` of each level).
+writes (``3_2_scan_chains.txt`` of each level). In revision 0x02 two of the
+top's ``clk`` spare flops hold FLAGS.SWITCHED and its clear pulse, in their
+places on the chain, so every length is that of revision 0x01.
 
 The constraints assume that ``scan_en`` changes only between shift and
 capture, at the 100 MHz shift rate. Sign-off holds it constant by case
