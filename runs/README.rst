@@ -42,6 +42,11 @@ release 1.2 slice  dbf_slice     sign-off   +23.6     0          +8.0       1   
 release 1.2 top    aurochs_dbf   sign-off   +201.3    0          +8.6       2         0         1,605.7     release12.rst
 release 1.3 slice  dbf_slice     sign-off   +17.0     0          +8.1       0         0         5,476.5     release13.rst
 release 1.3 top    aurochs_dbf   sign-off   +216.6    0          +10.1      0         0         1,608.3     release13.rst
+eco1 trial 1       aurochs_dbf   ECO        +145.6    0          +10.5      n.a.      0         1,608.3     release14.rst
+eco1 trial 3       aurochs_dbf   ECO        +214.7    0          +10.5      n.a.      0         1,608.3     release14.rst
+release 1.4 slice  dbf_slice     sign-off   +17.0     0          +8.1       0         0         5,476.5     release14.rst
+release 1.4 top    aurochs_dbf   sign-off   +216.6    0          +10.1      0         0         1,608.3     release14.rst
+release 1.4 eco1   aurochs_dbf   sign-off   +216.5    0          +10.1      0         0         1,608.3     release14.rst
 =================  ============  =========  ========  =========  =========  ========  ========  ==========  ========================
 
 Area is the standard-cell area without taps, fill and macros. The synthesis
@@ -62,4 +67,9 @@ edges at the top. That count comes before the router's extra rounds, after
 which both routes ended with none. From release 1.3 the global-route stage
 gives the overflow at which each of its routes ends, and the release 1.3
 rows take the last of them. The sign-off run of release 1.3, the first with
-spare cells, is in ``release13.rst``.
+spare cells, is in ``release13.rst``. The sign-off run of release 1.4, with the metal-only
+change eco1 on the top of release 1.3, is in ``release14.rst``. Its ECO rows
+are the ECO stage's own figures: trial 1 took the ``cfg`` cluster's NAND2
+for the answer bit, trial 3 is the change list as released, and the global
+router runs only incrementally there, so no overflow is given. The router
+left no marker on a changed net in either.
