@@ -314,3 +314,27 @@ The following was not run, is weak, or stays open.
   corner-turn spare cluster's distance from its registers, DRC on the
   windows that sign-off samples, gate simulation without delays, three
   ungated port registers and untraced mutant reasons.
+
+10 Rebuild of the Release Commit
+--------------------------------
+
+A clean clone of release commit 7a1dc12 was rebuilt with ``make signoff
+SIGNOFF_ARGS="-j 8"`` (6,353 s) and ``make handoff`` (324 s), with an empty
+build folder. The release commit names the ECO's build target ``eco-top``,
+so this rebuild is also the run of the renamed target. The verdicts were::
+
+    SIGNOFF PASS dbf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aurochs_dbf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS aurochs_dbf_eco1: 32 passed; not applicable: antenna, rebuilt
+
+Here ``record`` compared each configuration's figures with
+``runs/signoff.csv`` and passed. Every project check passed with the lines
+of section 1. The figures of all three reports equal those of the release
+build but for ``rtl_simulation_s``. The synthesized netlists of both levels
+and of eco1's copy, the final GDS of both levels, eco1's final GDS, DEF and
+netlist and its design description are byte for byte those of the release
+build. The hand-off folder holds the same 31 files, and all but
+``MANIFEST``, whose first line names the commit, are identical.
+
+CI of the release commit, run beside this rebuild with an empty ``HOME``,
+passed all eleven steps in 22 min 33 s (``runs/ci.rst``).
