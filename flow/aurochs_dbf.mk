@@ -1,5 +1,5 @@
 # ============================================================================
-# aurochs_dbf.mk : slice views and the top level from floorplan to GDS
+# aurochs_dbf.mk : slice views and each die's top from floorplan to GDS
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -52,27 +52,43 @@ slice-views: $(SLICE_VIEWS) $(SLICE_GDS)
 # ----------------------------------------------------------------------------
 
 # The top's stages live beside its netlist in a folder of their own, so they
-# never meet the generic stage rules when LEVEL is aurochs_dbf.
-TOP_OUT     := $(BUILD)/aurochs_dbf
+# never meet the generic stage rules when LEVEL is aurochs_dbf. DIE names the
+# die, whose settings (flow/settings/DIE.tcl and DIE_backend.tcl) drive the
+# same stage scripts: aurochs_dbf, the L-shaped die, or aurochs_dbf_rect, the
+# derivative in a rectangular outline.
+DIE         ?= aurochs_dbf
+TOP_OUT     := $(BUILD)/$(DIE)
 TOP_LAYOUT  := $(TOP_OUT)/layout
 TOP_SDC     := constraints/aurochs_dbf.flow.sdc
-TOP_COMMON  := flow/common.tcl flow/settings/aurochs_dbf.tcl flow/settings/dbf_slice.tcl \
+TOP_COMMON  := flow/common.tcl flow/settings/top.tcl flow/settings/$(DIE).tcl flow/settings/dbf_slice.tcl \
                $(TOP_SDC) constraints/aurochs_dbf.common.sdc
 TOP_VIEWS   := $(SLICE_VIEWS) views/element_phy/element_phy.lef views/element_phy/element_phy_ss.lib
-TOP_IMAGE   ?= runs/images/aurochs_dbf_place.png
+TOP_IMAGE   ?= runs/images/$(DIE)_place.png
+
+# The released die, whatever DIE says, for the ECO and the checks that
+# judge it
+BASE_OUT    := $(BUILD)/aurochs_dbf
+BASE_LAYOUT := $(BASE_OUT)/layout
 
 # run_top_stage SCRIPT,LOG[,VARIABLES]: one top stage in a fresh session
 define run_top_stage
 	FLOW_DIR=$(abspath flow) RESULTS_DIR=$(abspath $(TOP_LAYOUT)) PLATFORM_DIR=$(PLATFORM_DIR) \
-	LEVEL=aurochs_dbf THREADS=$(THREADS) SDC_FILE=$(abspath $(TOP_SDC)) \
+	LEVEL=$(DIE) THREADS=$(THREADS) SDC_FILE=$(abspath $(TOP_SDC)) \
 	NETLIST=$(abspath $(TOP_OUT))/1_synth.v SLICE_VIEWS_DIR=$(abspath $(SLICE_VIEWS_DIR)) $(3) \
 	$(LAYOUT) -exit -no_init $(1) > $(TOP_LAYOUT)/$(2).log 2>&1 \
 	  || { tail -20 $(TOP_LAYOUT)/$(2).log; exit 1; }
 endef
 
+# The derivative's netlist is the synthesis of its patched copy of the
+# sources (eco/eco.mk).
+ifeq ($(DIE),aurochs_dbf)
 ifneq ($(LEVEL),aurochs_dbf)
 $(TOP_OUT)/1_synth.v: FORCE
 	$(MAKE) synth LEVEL=aurochs_dbf
+endif
+else ifneq ($(abspath $(OUT)),$(abspath $(TOP_OUT)))
+$(TOP_OUT)/1_synth.v: FORCE
+	$(MAKE) --no-print-directory $(DIE)-synth
 endif
 
 $(TOP_LAYOUT)/2_1_floorplan.sum: $(TOP_OUT)/1_synth.v $(TOP_VIEWS) FORCE
@@ -121,7 +137,7 @@ include tools/backend.mk
 
 KLAYOUT ?= klayout
 
-TOP_BACKEND := $(TOP_COMMON) flow/settings/aurochs_dbf_backend.tcl
+TOP_BACKEND := $(TOP_COMMON) flow/settings/top_backend.tcl flow/settings/$(DIE)_backend.tcl
 
 $(TOP_LAYOUT)/4_1_cts.odb: $(TOP_LAYOUT)/3_3_place.odb flow/top_cts.tcl flow/top_clock_report.tcl \
                            $(TOP_BACKEND) $(wildcard tools/hooks/cts.tcl)
@@ -159,12 +175,12 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.def $(SLICE_GDS) $(SLICE_VIEWS) flow/
 	  || { tail -20 $(TOP_LAYOUT)/6_gds.log; exit 1; }
 	grep '^gds:' $(TOP_LAYOUT)/6_gds.log
 
-TOP_ROUTE_IMAGE ?= runs/images/aurochs_dbf_route.png
+TOP_ROUTE_IMAGE ?= runs/images/$(DIE)_route.png
 
 $(TOP_ROUTE_IMAGE): $(TOP_OUT)/6_final.def flow/top_image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(abspath flow) RESULTS_DIR=$(abspath $(TOP_LAYOUT)) \
-	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=aurochs_dbf THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(DIE) THREADS=$(THREADS) \
 	SLICE_VIEWS_DIR=$(abspath $(SLICE_VIEWS_DIR)) DEF_FILE=$(abspath $<) \
 	IMAGE_FILE=$(abspath $@) $(OPENROAD) -exit -no_init -no_splash flow/top_image.tcl \
 	  > $(TOP_LAYOUT)/route_image.log 2>&1 || { tail -20 $(TOP_LAYOUT)/route_image.log; exit 1; }
@@ -180,7 +196,7 @@ top-route-image: $(TOP_ROUTE_IMAGE)
 $(TOP_IMAGE): $(TOP_LAYOUT)/3_3_place.odb flow/top_image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(abspath flow) RESULTS_DIR=$(abspath $(TOP_LAYOUT)) \
-	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=aurochs_dbf THREADS=$(THREADS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(DIE) THREADS=$(THREADS) \
 	SLICE_VIEWS_DIR=$(abspath $(SLICE_VIEWS_DIR)) DEF_FILE=$(abspath $(TOP_LAYOUT))/3_3_place.def \
 	IMAGE_FILE=$(abspath $@) $(OPENROAD) -exit -no_init -no_splash flow/top_image.tcl \
 	  > $(TOP_LAYOUT)/image.log 2>&1 || { tail -20 $(TOP_LAYOUT)/image.log; exit 1; }
@@ -192,7 +208,7 @@ top-place: $(TOP_LAYOUT)/3_3_place.odb
 top-image: $(TOP_IMAGE)
 
 top-early: $(TOP_LAYOUT)/3_3_place.odb
-	$(SIGNOFF) run signoff/aurochs_dbf.toml --early $(TOP_LAYOUT)/3_3_place.def
+	$(SIGNOFF) run signoff/$(DIE).toml --early $(TOP_LAYOUT)/3_3_place.def
 
 # ----------------------------------------------------------------------------
 # Spare clusters

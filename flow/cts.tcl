@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/settings/${top}_backend.tcl
+source $::env(FLOW_DIR)/settings/$::env(LEVEL)_backend.tcl
 load_corners 3_3_place
 
 set block [ord::get_db_block]

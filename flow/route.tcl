@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
-source $::env(FLOW_DIR)/settings/${top}_backend.tcl
+source $::env(FLOW_DIR)/settings/$::env(LEVEL)_backend.tcl
 set_thread_count $route_threads
 
 set step $::env(ROUTE_STEP)
@@ -55,6 +55,22 @@ proc route_overflow {} {
 }
 
 if {$step eq "global"} {
+  # A die that keeps its signals off a block (block_route_keepout, master
+  # and layers) gets obstructions on those layers over every copy, which the
+  # grid's straps already cross.
+  if {[info exists block_route_keepout]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $block_route_keepout $master]} { continue }
+      set box [$inst getBBox]
+      foreach layer_name [dict get $block_route_keepout $master] {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        odb::dbObstruction_create [ord::get_db_block] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        puts "route keepout: $layer_name over [$inst getName]"
+      }
+    }
+  }
+
   dict for {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Runs after the first global placement, before the scan stitch, at both
-# levels. The plan (flow/settings/LEVEL.spares) gives each cluster's mix,
-# its box size and the registers that it serves. A cluster's box is centred
+# levels. The plan (flow/settings/LEVEL.spares, or the file that the level's
+# settings name as spare_plan) gives each cluster's mix, its box size and
+# the registers that it serves. A cluster's box is centred
 # as near to those registers' centroid as the keepout from macros, blocks and
 # blockages and the rows allow. The spares are placed on free sites inside
 # the box and held FIRM, so that later placement works round them.
@@ -18,7 +19,7 @@
 # The boxes are written to 3_1_spares.boxes for the checks and the report.
 
 source $::env(FLOW_DIR)/common.tcl
-if {$::env(LEVEL) eq "aurochs_dbf"} {
+if {[info exists block_liberty]} {
   lappend liberty {*}$block_liberty
 }
 load_stage 3_1_global
@@ -31,7 +32,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # Plan
 # ----------------------------------------------------------------------------
 
-set plan_file $flow_dir/settings/$::env(LEVEL).spares
+if {[info exists spare_plan]} {
+  set plan_file $spare_plan
+} else {
+  set plan_file $flow_dir/settings/$::env(LEVEL).spares
+}
 set mix {}
 set clusters {}
 set plan [open $plan_file]

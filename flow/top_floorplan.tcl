@@ -1,5 +1,5 @@
 # ============================================================================
-# top_floorplan.tcl : L-shaped outline, blocks, macros and pins
+# top_floorplan.tcl : die outline, blocks, macros and pins
 # ============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
@@ -27,23 +27,27 @@ foreach size [list [$slice_master getWidth] [$slice_master getHeight]] {
 # Outline
 # ----------------------------------------------------------------------------
 
-# The die is a polygon that leaves out the notch at the northeast corner.
-# The core is the same polygon, because the slices and the PHY abut the die
-# edge and place_macro keeps macros inside the core.
-set outline [list \
-  0 0  $die_width 0  $die_width $notch_y  $notch_x $notch_y \
-  $notch_x $die_height  0 $die_height]
-initialize_floorplan -site $site -die_area $outline -core_area $outline
+# The core is the die's own outline, because the slices and the PHY abut the
+# die edge and place_macro keeps macros inside the core.
+initialize_floorplan -site $site -die_area $die_outline -core_area $die_outline
 
-# Rows along the south and north die edges and under the notch's south face
-# would carry a rail on the die edge, half outside the die or cut away.
-# Those rows are removed.
+# Rows along the south edge and under any edge that faces north would carry
+# a rail on the die edge, half outside the die or cut away.  Those rows are
+# removed.
+set north_faces {}
+foreach {x y} [lrange $die_outline 0 end] {
+  if {$y > 0 && $y ni $north_faces} { lappend north_faces $y }
+}
 set block [ord::get_db_block]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_bottom [ord::dbu_to_microns [$box yMin]]
   set row_top [ord::dbu_to_microns [$box yMax]]
-  if {$row_bottom < 0.001 || abs($row_top - $die_height) < 0.001 || abs($row_top - $notch_y) < 0.001} {
+  set on_face 0
+  foreach face $north_faces {
+    if {abs($row_top - $face) < 0.001} { set on_face 1 }
+  }
+  if {$row_bottom < 0.001 || $on_face} {
     odb::dbRow_destroy $row
   }
 }
@@ -69,16 +73,19 @@ proc place_at {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+proc master_size {inst} {
+  set master [$inst getMaster]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
 # ----------------------------------------------------------------------------
 # PHY
 # ----------------------------------------------------------------------------
 
-set pitch [expr {$slice_side + $channel}]
 set phy [find_macro $phy_instance]
-set phy_width  [ord::dbu_to_microns [[$phy getMaster] getWidth]]
-set phy_height [ord::dbu_to_microns [[$phy getMaster] getHeight]]
-set column_x0  $pitch
-set phy_x [expr {$column_x0 + ($slice_side - $phy_width) / 2}]
+if {[master_size $phy] ne [list $phy_width $phy_height]} {
+  error "PHY abstract is [master_size $phy] um, the settings give $phy_width x $phy_height um"
+}
 place_at $phy $phy_x 0 R0
 
 # The halo keeps cells and macros off the PHY, whose LEF blocks M1 to M7.
@@ -95,39 +102,34 @@ cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
 # Slices
 # ----------------------------------------------------------------------------
 
-dict for {name cell} $slice_cells {
-  lassign $cell column row orientation
-  place_at [find_macro $name] [expr {$column * $pitch}] [expr {$row * $pitch}] $orientation
+dict for {name place} $slice_places {
+  place_at [find_macro $name] {*}$place
 }
 
 # ----------------------------------------------------------------------------
 # Corner-turn banks
 # ----------------------------------------------------------------------------
 
-# Pairs from west to east: a mirrored bank with its pins east, the gap, a
-# bank at R0 with its pins west.  The row reaches half way into both
-# channels beside the column to widen the gaps.
+# Each row holds facing pairs from west to east: a mirrored bank with its
+# pins east, the gap, a bank at R0 with its pins west.
 set banks [find_macro "*${bank_pattern}*"]
 if {[llength $banks] != $bank_count} { error "[llength $banks] corner-turn banks, expected $bank_count" }
-set bank_width [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getWidth]]
-set row_x0    [expr {$column_x0 - $channel / 2}]
-set row_width [expr {$slice_side + $channel}]
-set bank_gap  [expr {($row_width - $bank_count * $bank_width) / ($bank_count / 2)}]
-set bank_y    [expr {$phy_height + $phy_halo + $output_row}]
-set bank_top  [expr {$bank_y + [ord::dbu_to_microns [[[lindex $banks 0] getMaster] getHeight]]}]
-if {$bank_top > $slice_side || $bank_gap < 2 * $macro_halo} {
-  error "the bank row does not fit the center column: top at $bank_top um, gaps of $bank_gap um"
+lassign [master_size [lindex $banks 0]] bank_width bank_height
+foreach bank_row $bank_rows {
+  lassign $bank_row x bank_y row_width top_limit order
+  set bank_gap [expr {($row_width - [llength $order] * $bank_width) / ([llength $order] / 2)}]
+  set bank_top [expr {$bank_y + $bank_height}]
+  if {$bank_top > $top_limit || $bank_gap < 2 * $macro_halo} {
+    error "a bank row does not fit: top at $bank_top um, gaps of $bank_gap um"
+  }
+  foreach {west east} $order {
+    place_at [lindex $banks $west] $x $bank_y MY
+    set x [expr {$x + $bank_width + $bank_gap}]
+    place_at [lindex $banks $east] $x $bank_y R0
+    set x [expr {$x + $bank_width}]
+  }
+  puts [format "corner-turn row from y %.2f to %.2f, pin gaps %.2f um" $bank_y $bank_top $bank_gap]
 }
-
-# Layer 0 and layer 1 banks of the same half and slot range form a pair.
-set x $row_x0
-foreach {west east} {0 2 1 3 4 6 5 7} {
-  place_at [lindex $banks $west] $x $bank_y MY
-  set x [expr {$x + $bank_width + $bank_gap}]
-  place_at [lindex $banks $east] $x $bank_y R0
-  set x [expr {$x + $bank_width}]
-}
-puts [format "corner-turn row from y %.2f to %.2f, pin gaps %.2f um" $bank_y $bank_top $bank_gap]
 
 # ----------------------------------------------------------------------------
 # Output stage row
@@ -155,13 +157,14 @@ puts [format "output row %.2f to %.2f um high holds %d registers" [lindex $row_b
 # Slot maps
 # ----------------------------------------------------------------------------
 
-# Stacked in the strip below the carrier pins, pins west toward the input
+# Stacked and centred in their span, pins west toward the carrier input
 set maps [find_macro "*${slot_map_pattern}*"]
 set map_height [ord::dbu_to_microns [[[lindex $maps 0] getMaster] getHeight]]
 set stack_height [expr {[llength $maps] * $map_height + ([llength $maps] - 1) * $slot_map_gap}]
-set y [expr {($slice_side + $notch_y - $stack_height) / 2}]
+lassign $slot_map_span span_low span_high
+set y [expr {($span_low + $span_high - $stack_height) / 2}]
 foreach map $maps {
-  place_at $map [expr {$notch_x + $slot_map_offset}] $y R0
+  place_at $map $slot_map_x $y R0
   set y [expr {$y + $map_height + $slot_map_gap}]
 }
 
@@ -177,7 +180,7 @@ proc ports_matching {patterns} {
   set names {}
   foreach pattern $patterns {
     foreach name [lsort -dictionary $all] {
-      if {[string match $pattern $name] && $name ni $names} { lappend names $name }
+      if {($name eq $pattern || [string match $pattern $name]) && $name ni $names} { lappend names $name }
     }
   }
   return $names
@@ -185,8 +188,7 @@ proc ports_matching {patterns} {
 
 # Pins lie just inside the die edge, centred on a routing track of their
 # layer, because the router allows wires in the preferred direction on the
-# tracks only. Pins on the notch faces stop short of the edge by the notch
-# gap, or their ends touch the blockage that stands for the cut-away corner.
+# tracks only.
 proc on_track {layer_name value} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [$::block findTrackGrid $layer]
@@ -199,36 +201,31 @@ proc on_track {layer_name value} {
   return [ord::dbu_to_microns [expr {$origin + round(double($dbu - $origin) / $step) * $step}]]
 }
 
+# A group runs along one edge (x: an edge at constant x), from start in steps,
+# and takes its layers in turn.
 set depth 0.5
 set placed {}
-set y [expr {$slice_side + ($channel - ([llength $west_edge_pins] - 1) * $pin_pitch) / 2}]
-foreach name $west_edge_pins {
-  place_pin -pin_name $name -layer $west_edge_layer \
-    -location [list [expr {$depth / 2}] [on_track $west_edge_layer $y]] -pin_size [list $depth 0.024]
-  lappend placed $name
-  set y [expr {$y + $pin_pitch}]
+foreach group $pin_groups {
+  lassign $group axis edge inward position step layers limit patterns
+  set across [expr {$edge + $inward * $depth / 2}]
+  set index 0
+  foreach name [ports_matching $patterns] {
+    if {$name in $placed} { continue }
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+    if {$axis eq "x"} {
+      place_pin -pin_name $name -layer $layer -location [list $across [on_track $layer $position]] \
+        -pin_size [list $depth $width]
+    } else {
+      place_pin -pin_name $name -layer $layer -location [list [on_track $layer $position] $across] \
+        -pin_size [list $width $depth]
+    }
+    lappend placed $name
+    set position [expr {$position + $step}]
+    incr index
+  }
+  if {$position > $limit} { error "pins along $axis = $edge overflow: [lrange $patterns 0 3]" }
 }
-
-set x [expr {$notch_x + $corner_gap}]
-foreach name [concat [lrange $corner_pins 0 1] [ports_matching $south_face_pins]] {
-  if {$name in $placed} { continue }
-  place_pin -pin_name $name -layer $south_face_layer \
-    -location [list [on_track $south_face_layer $x] [expr {$notch_y - $notch_pin_gap - $depth / 2}]] \
-    -pin_size [list 0.024 $depth]
-  lappend placed $name
-  set x [expr {$x + $pin_pitch}]
-}
-if {$x > $die_width - $corner_gap} { error "south face of the notch overflows" }
-
-set y [expr {$notch_y + $corner_gap}]
-foreach name [concat [lrange $corner_pins 2 3] [ports_matching $west_face_pins]] {
-  place_pin -pin_name $name -layer $west_face_layer \
-    -location [list [expr {$notch_x - $notch_pin_gap - $depth / 2}] [on_track $west_face_layer $y]] \
-    -pin_size [list $depth 0.024]
-  lappend placed $name
-  set y [expr {$y + $pin_pitch}]
-}
-if {$y > $die_height - $corner_gap} { error "west face of the notch overflows" }
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -124,8 +124,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# The core is the L-shaped die, so its area is that of the polygon.
-set core_area [expr {$die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]
+# The core is the die's outline, whose area the die's settings give.
 set free_area [expr {$core_area - $macro_area}]
 
 puts "placement summary"

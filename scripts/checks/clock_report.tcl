@@ -26,7 +26,7 @@ foreach file $inputs {
 
 if {[catch {
   source $::env(FLOW_DIR)/common.tcl
-  source $::env(FLOW_DIR)/settings/${top}_backend.tcl
+  source $::env(FLOW_DIR)/settings/$::env(LEVEL)_backend.tcl
   load_corners 6_final
   read_spef -corner slow $::env(SPEF_SLOW)
   read_spef -corner fast $::env(SPEF_FAST)
