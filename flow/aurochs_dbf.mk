@@ -60,7 +60,7 @@ DIE         ?= aurochs_dbf
 TOP_OUT     := $(BUILD)/$(DIE)
 TOP_LAYOUT  := $(TOP_OUT)/layout
 TOP_SDC     := constraints/aurochs_dbf.flow.sdc
-TOP_COMMON  := flow/common.tcl flow/settings/top.tcl flow/settings/$(DIE).tcl flow/settings/dbf_slice.tcl \
+TOP_COMMON  := flow/common.tcl flow/top_channels.tcl flow/settings/top.tcl flow/settings/$(DIE).tcl flow/settings/dbf_slice.tcl \
                $(TOP_SDC) constraints/aurochs_dbf.common.sdc
 TOP_VIEWS   := $(SLICE_VIEWS) views/element_phy/element_phy.lef views/element_phy/element_phy_ss.lib
 TOP_IMAGE   ?= runs/images/$(DIE)_place.png

@@ -22,7 +22,7 @@ OUT           := $(BUILD)/$(LEVEL)
 SDC           := constraints/$(LEVEL).flow.sdc
 MACRO_LEF_DIR ?= $(BUILD)/macro_views
 BACKEND_IMAGE ?= $(OUT)/6_final.png
-BACKEND_FLOW  := flow/common.tcl flow/settings/$(LEVEL).tcl flow/settings/$(LEVEL)_backend.tcl \
+BACKEND_FLOW  := flow/common.tcl flow/top_channels.tcl flow/settings/$(LEVEL).tcl flow/settings/$(LEVEL)_backend.tcl \
                  $(SDC) $(wildcard constraints/$(LEVEL).common.sdc)
 CTS_FLOW      := flow/cts.tcl $(wildcard tools/hooks/cts.tcl)
 

@@ -55,20 +55,13 @@ proc route_overflow {} {
 }
 
 if {$step eq "global"} {
-  # A die that keeps its signals off a block (block_route_keepout, master
-  # and layers) gets obstructions on those layers over every copy, which the
-  # grid's straps already cross.
-  if {[info exists block_route_keepout]} {
-    foreach inst [[ord::get_db_block] getInsts] {
-      set master [[$inst getMaster] getName]
-      if {![dict exists $block_route_keepout $master]} { continue }
-      set box [$inst getBBox]
-      foreach layer_name [dict get $block_route_keepout $master] {
-        set layer [[ord::get_db_tech] findLayer $layer_name]
-        odb::dbObstruction_create [ord::get_db_block] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        puts "route keepout: $layer_name over [$inst getName]"
-      }
-    }
+  # Obstructions over blocks that hold no top wire, and nets across a row
+  # of blocks split at the channel (flow/top_channels.tcl)
+  source $::env(FLOW_DIR)/top_channels.tcl
+  add_block_route_keepout
+  if {[split_crossing_nets grt]} {
+    detailed_placement
+    global_connect
   }
 
   dict for {layer adjustment} $layer_adjustment {

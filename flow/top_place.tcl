@@ -87,6 +87,8 @@ puts "clock gates moved: $moved"
 # Repair and detailed placement
 # ----------------------------------------------------------------------------
 
+source $::env(FLOW_DIR)/top_channels.tcl
+split_crossing_nets place
 estimate_parasitics -placement
 repair_design
 set_placement_padding -global -left 0 -right 0
@@ -105,6 +107,7 @@ report_checks -path_delay min -digits 1
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+add_block_route_keepout
 global_route -allow_congestion -verbose
 
 set cells 0

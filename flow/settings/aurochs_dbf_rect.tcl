@@ -92,6 +92,14 @@ set pin_groups [list [list x 0 1 $pin_first $pin_step $pin_layers [expr {$band_h
 # over every slice once the grid is built.
 set block_route_keepout {dbf_slice {M7}}
 
+# The south pair is a row of blocks that the top's signals cross only
+# through the vertical channel. A net with pins outside the channel both in
+# the band and north of the row (the far pair's south edges and the
+# horizontal channel) is split by a buffer where the two channels meet.
+set route_crossings [list [list $band_height [expr {$band_height + $slice_side}] \
+  $slice_side [expr {$slice_side + $channel}] [expr {$band_height + $slice_side + $channel / 2}]]]
+set route_crossing_buffer BUFx12f_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
