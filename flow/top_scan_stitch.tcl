@@ -101,13 +101,13 @@ dict for {name chains} $slice_chains {
     odb::dbITerm_connect $pin $chain_net
     set flop [odb::dbInst_create $block $pipeline_master "scan_pipe_$chain"]
     set tie [odb::dbInst_create $block $pipeline_tie "scan_pipe_tie_$chain"]
-    set tie_net [odb::dbNet_create $block "scan_pipe_tie_$chain"]
+    set tie_net [odb::dbNet_create $block "scan_pipe_tie_net_$chain"]
     odb::dbITerm_connect [$tie findITerm L] $tie_net
     odb::dbITerm_connect [$flop findITerm D] $tie_net
     odb::dbITerm_connect [$flop findITerm SI] $chain_net
     odb::dbITerm_connect [$flop findITerm SE] $pipeline_enable
     odb::dbITerm_connect [$flop findITerm CLK] $pipeline_clock
-    set flop_net [odb::dbNet_create $block "scan_pipe_$chain"]
+    set flop_net [odb::dbNet_create $block "scan_pipe_q_$chain"]
     odb::dbITerm_connect [$flop findITerm QN] $flop_net
     set drive [odb::dbInst_create $block [$db findMaster INVx2_ASAP7_75t_R] "scan_out_drive_$chain"]
     odb::dbITerm_connect [$drive findITerm A] $flop_net
