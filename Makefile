@@ -167,11 +167,13 @@ signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-slice || failed="$$failed signoff-slice"; \
 	$(MAKE) --no-print-directory top-gds || failed="$$failed top-gds"; \
-	cmp $(BUILD)/aurochs_dbf/layout/power_sources.toml signoff/aurochs_dbf.sources.toml \
-	  || failed="$$failed bump-list"; \
+	$(MAKE) --no-print-directory check-bump-list DIE=aurochs_dbf || failed="$$failed bump-list"; \
 	$(SIGNOFF) run signoff/aurochs_dbf.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || failed="$$failed signoff-top"; \
 	$(MAKE) --no-print-directory eco-top || failed="$$failed eco-top"; \
 	$(SIGNOFF) run signoff/aurochs_dbf_$(ECO).toml -D build=$(BUILD) $(SIGNOFF_ARGS) || failed="$$failed signoff-$(ECO)"; \
+	$(MAKE) --no-print-directory top-gds DIE=aurochs_dbf_rect || failed="$$failed top-gds-rect"; \
+	$(MAKE) --no-print-directory check-bump-list DIE=aurochs_dbf_rect || failed="$$failed bump-list-rect"; \
+	$(SIGNOFF) run signoff/aurochs_dbf_rect.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || failed="$$failed signoff-rect"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	test -z "$$failed" || { echo "make signoff failed:$$failed"; exit 1; }
 

@@ -75,6 +75,18 @@ CHECK_TARGETS := check-flat-timing check-slvt-share check-utilization-placed che
 # Structure and layout
 # ----------------------------------------------------------------------------
 
+# The bump list that the grid stage wrote from a die's own bump sites equals
+# the committed sign-off sources of that die (DIE, default aurochs_dbf).
+BUMP_DIE ?= $(or $(DIE),aurochs_dbf)
+check-bump-list:
+	@test -f $(BUILD)/$(BUMP_DIE)/layout/power_sources.toml \
+	  || { echo "CHECK bump_list FAIL no bump list in $(BUILD)/$(BUMP_DIE)/layout"; exit 1; }
+	@if cmp -s $(BUILD)/$(BUMP_DIE)/layout/power_sources.toml signoff/$(BUMP_DIE).sources.toml; then \
+	  echo "CHECK bump_list PASS 0 0 ($(BUMP_DIE): the grid's bumps equal signoff/$(BUMP_DIE).sources.toml)"; \
+	else \
+	  echo "CHECK bump_list FAIL bump list differs ($(BUMP_DIE): grid's bumps against signoff/$(BUMP_DIE).sources.toml)"; exit 1; \
+	fi
+
 check-slvt-share:
 	$(CHECK)/slvt_share.py --slice $(SLICE_NETLIST) --top $(TOP_NETLIST) --limit 35
 
