@@ -85,3 +85,22 @@ The first ``signoff run signoff/aurochs_dbf_rect.toml`` on run 2 failed every
 check that reads the final netlist: the pipeline flop ``scan_pipe_4`` and its
 output net had the same name. The nets were renamed (commit f0b0061) and the
 layout made again with the same figures.
+
+After the rename, ``signoff run signoff/aurochs_dbf_rect.toml -j 8 --record``
+on the same development build (2026-12-22, 1,089 s for the first run, the
+second about 25 minutes) passed; its figures stand in ``runs/signoff.csv``::
+
+    PASS lock 3 of 3; placement 4 of 4; size 2 of 2; structure 7 of 7; design 14 of 14
+    PASS equiv 6 of 6; parasitics 3 of 3; electrical 13 of 13; slack 36 of 36; corners 11 of 11
+    PASS crossings 7 of 7; grid 7 of 7; rtl 6 of 6; clocks 16 of 16; bench 16 of 16
+    PASS power 4 of 4; routing 6 of 6; coverage 3 of 3; gatesim 24 of 24; lvs 7 of 7
+    PASS ir 2 of 2; mutants 2 of 2; drc 3 of 3; goals 2 of 2; faults 1 of 1 (the L die's bump list)
+    figures: synth_cells=6037 die_area_um2=1.2283e+05 cell_area_um2=1723 power_mw=337.55
+             setup_slack_ns=0.10787 hold_slack_ns=0.010764
+    SIGNOFF PASS aurochs_dbf_rect: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The same build's slice run gave SIGNOFF PASS dbf_slice (29 passed). Not yet
+run on the derivative: the project's own checks (flat timing and PHY lead,
+channels, output latency, SLVT share, PHY drop, the die's scan shift, the
+gate-level reset run, SRAM clocks, spares, floorplan), which do not yet take a
+die other than eco1's; the idle run; the release runs; the hand-off.

@@ -27,6 +27,20 @@ aurochs_dbf_eco1,setup_slack_ns,0.216541
 aurochs_dbf_eco1,synth_cells,6276
 aurochs_dbf_eco1,timed_endpoints,12706
 aurochs_dbf_eco1,wire_length_um,160807
+aurochs_dbf_rect,bench_element_msps,125
+aurochs_dbf_rect,cell_area_um2,1723.02
+aurochs_dbf_rect,core_area_um2,122660
+aurochs_dbf_rect,die_area_um2,122828
+aurochs_dbf_rect,excepted_endpoints,324
+aurochs_dbf_rect,exceptions,10
+aurochs_dbf_rect,hold_slack_ns,0.010764
+aurochs_dbf_rect,max_delays_ns,1
+aurochs_dbf_rect,period_ns,1
+aurochs_dbf_rect,power_mw,337.554
+aurochs_dbf_rect,setup_slack_ns,0.107868
+aurochs_dbf_rect,synth_cells,6037
+aurochs_dbf_rect,timed_endpoints,12014
+aurochs_dbf_rect,wire_length_um,217746
 dbf_slice,bench_cycles,49314
 dbf_slice,bench_element_msps,125
 dbf_slice,cell_area_um2,5476.47
