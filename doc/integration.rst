@@ -223,7 +223,8 @@ two-flop synchronizer in its own domain, so its clock must run while it is
 held. The other domain samples the synchronized reset through a synchronizer
 of its own. Both clocks must therefore run, and each reset must be held for
 at least four ``hclk`` cycles (16 ns). The resets may be released in either
-order. The following table gives what each reset alone does.
+order. Outside a reset ``hclk`` may stop. An access in flight completes when
+it runs again. The following table gives what each reset alone does.
 
 ===========  ===============================================================================
 Reset        Effect
@@ -336,10 +337,11 @@ at the ``clk`` pin                 +315.0 ps    +155.8 ps
 
 The die has two modes. In ``func`` ``scan_en`` is low and the clocks run at
 their functional rates. In ``shift`` ``scan_en`` is high, both clocks run at
-100 MHz and ``scan_en`` holds every clock gate open. The scan flops have no
-asynchronous reset, and no chain mixes clock domains. The chains are stitched
-by location after the first global placement and are non-inverting. The
-following table gives them.
+100 MHz and ``scan_en`` holds every clock gate open. Shift mode leaves every
+register undefined, so both resets are applied before functional operation.
+The scan flops have no asynchronous reset, and no chain mixes clock domains.
+The chains are stitched by location after the first global placement and are
+non-inverting. The following table gives them.
 
 =======  ============================  =======  ================================================================
 Chain    Flops                         Clock    Length

@@ -87,25 +87,29 @@ Bits of cin_data   Content
 
 Every beat names its own carrier, subchannel and frame pair, so the beats of a
 block can arrive in any order. A carrier of width ``w`` needs ``8w`` beats per
-block, and a block holds at most 1024 beats. The block ends with the beat that
-has ``cin_last`` high. The subchannel lands in slot ``first + cin_subch`` of the
+block. A block writes at most 1024 positions. Dropped and repeated beats add
+only to its length in cycles. The block ends with the beat that has
+``cin_last`` high. The subchannel lands in slot ``first + cin_subch`` of the
 carrier's layer, taken from the active slot map (section 7.3).
 
 ``cin_ready`` falls while a new block waits for its half of the corner-turn
-buffer to be freed by the broadcast, and while the ``clk`` domain is in reset.
-No beat is ever lost to back-pressure.
+buffer to be freed by the broadcast, while the ``clk`` domain is in reset, and
+for up to four cycles at the start of a block, until the previous block's
+``cin_last`` beat has left the write stage. No beat is ever lost to
+back-pressure. At most four beats of a block, its first included, are accepted
+while it waits for its half.
 A beat is dropped, and counted in FLAGS.DROPPED and COUNTS, if its carrier's
 record is invalid, if ``cin_subch`` exceeds the width minus one, or if the slot
 would exceed 63. Until the first switch-over after reset every carrier counts
 as invalid and its beats are discarded without a flag or count.
 
-A block is broadcast from the block boundary that follows its completion. A
-block whose ``cin_last`` beat is accepted at edge ``T`` is broadcast from the
-boundary whose ``c = 0`` cycle follows edge ``B`` if and only if
-``T <= B - CIN_COMPLETE_CYCLES``, a constant of ``dbf_pkg``. The rule holds
-whether the ``cin_last`` beat is written or dropped. A block that misses a
-boundary is replaced there by a zero block and is broadcast from the next
-boundary.
+Blocks are broadcast in order, one a boundary. A block whose ``cin_last``
+beat is accepted at edge ``T`` is broadcast from the first boundary after its
+predecessor's whose ``c = 0`` cycle follows an edge ``B`` with
+``T <= B - CIN_COMPLETE_CYCLES``. ``CIN_COMPLETE_CYCLES`` (7 cycles) is a
+constant of ``dbf_pkg``. The rule holds whether the ``cin_last`` beat is
+written or dropped. A block that misses a boundary is replaced there by a zero
+block and is broadcast from the next boundary.
 
 After every ``clk`` domain reset the input is in RESYNC (STATUS.RESYNC). It
 accepts and discards beats up to and including the first beat with
@@ -160,8 +164,9 @@ element side buffers one frame to space the samples evenly.
 
 The first word of frame 0 of a block that is broadcast from the boundary
 following edge ``B`` is captured by the PHY at edge
-``B + BOUNDARY_TO_PHY_CYCLES``, a constant of ``dbf_pkg``. Every later frame
-follows at intervals of 512 words without gaps.
+``B + BOUNDARY_TO_PHY_CYCLES``. ``BOUNDARY_TO_PHY_CYCLES`` (674 cycles) is a
+constant of ``dbf_pkg``. Every later frame follows at intervals of 512 words
+without gaps.
 
 4.3 tx_ctrl
 -----------
@@ -335,7 +340,8 @@ are as follows.
   ``hclk`` cycles.
 * ERROR is the two-cycle response (``ahb_hreadyout`` low with ``ahb_hresp`` 1,
   then ``ahb_hreadyout`` high with ``ahb_hresp`` 1). It can follow wait states.
-  An access that answers ERROR has no effect.
+  An access that answers ERROR has no effect, except a ``clk`` domain write
+  that meets ``rst_n`` (section 9).
 
 An access answers ERROR in the following cases:
 
@@ -406,6 +412,11 @@ COUNTS      [15:0]    DROPS            0x01      dropped beats, saturates at 0xF
 COUNTS      [31:16]   UNDERFLOWS       0x01      zero blocks sent while live, saturates at 0xFFFF
 ==========  ========  ===============  ========  =====================================================
 
+A dropped beat is counted, and DROPPED set, within 10 cycles of its
+acceptance, or of the boundary that frees the half that its block waits for. A
+zero block is counted, and UNDERFLOW set, at the first ``clk`` edge after its
+boundary.
+
 A flag is cleared by writing 1 to its bit and by ``rst_n``. A flag that is set
 in the cycle in which a write clears it stays set. Writing FLAGS leaves
 COUNTS as it is. SWITCHED is set in the cycle in which PENDING clears, so it
@@ -445,7 +456,9 @@ Window         Index                            Bits      Field
 
 In ``WEIGHT``, ``e`` is the slice's local element, ``s`` the slot and ``layer`` the
 layer of the sample that the weight multiplies. In ``COEF``, a tap ``k`` at or
-above ``TAPS`` reads 0 and ignores writes with an OKAY response.
+above ``TAPS`` reads 0 and ignores writes with an OKAY response, except while a
+switch-over is pending, when the write answers ERROR as every window write
+does.
 
 
 8 Resets
@@ -460,15 +473,16 @@ does at the ports.
 =========  ===================================================================================
 Reset      Outcome at the ports
 =========  ===================================================================================
-rst_n      ``cin_ready`` is low during the reset, then the input is in RESYNC.
+rst_n      ``cin_ready`` is low from the third rising ``clk`` edge after ``rst_n`` falls until
+           the domain leaves reset, then the input is in RESYNC.
            The output is muted until the first switch-over after the reset.
            STATUS, FLAGS and COUNTS return to their reset values. Every set select is 0.
            Slot map, weight and coefficient SRAM contents are kept.
            ``clk`` domain addresses answer ERROR while the ``hclk`` side sees the reset.
            ``ID`` and ``SCRATCH`` keep working and ``SCRATCH`` keeps its value.
 hresetn    ``SCRATCH`` returns to 0. The access in flight is abandoned without a response.
-           ``ahb_hreadyout`` is low while the ``hclk`` domain is in reset, so no transfer
-           is taken.
+           ``ahb_hreadyout`` is low from the third rising ``hclk`` edge after ``hresetn``
+           falls until the domain leaves reset, so no transfer is taken.
            The ``clk`` domain keeps streaming with its current sets, and PENDING, FLAGS
            and COUNTS keep their values.
 =========  ===================================================================================
@@ -485,12 +499,14 @@ default values. An access to a ``clk`` domain address is served after wait
 states and returns its own data, and the return of the aborted access is
 discarded.
 
-After ``rst_n`` the ``hclk`` side answers ERROR to ``clk`` domain addresses until
-it sees the release through its synchronizer. A ``clk`` domain access whose
-address phase falls at the first rising ``hclk`` edge after ``rst_n`` rises
-answers ERROR. One at the sixth rising ``hclk`` edge after ``rst_n`` rises, or
-later, is served. In between either outcome is possible. ``ID`` and
-``SCRATCH`` are served at all times.
+An access to a ``clk`` domain address whose address phase falls at the seventh
+rising ``hclk`` edge after ``rst_n`` falls, or later while the reset lasts,
+answers ERROR. After ``rst_n`` the ``hclk`` side answers ERROR to ``clk``
+domain addresses until it sees the release through its synchronizer. A
+``clk`` domain access whose address phase falls at the first rising ``hclk``
+edge after ``rst_n`` rises answers ERROR. One at the sixth rising ``hclk``
+edge after ``rst_n`` rises, or later, is served. In between either outcome is
+possible. ``ID`` and ``SCRATCH`` are served at all times.
 
 
 9 Requests That Meet

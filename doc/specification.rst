@@ -92,15 +92,17 @@ The rates follow from the frame. A slice delivers one sample per cycle, which
 is 64 samples for each of its eight elements per frame, or 125 MS/s per
 element. A block holds at most 2 layers x 64 slots x 8 frame pairs = 1024
 input beats. The input writes at most one beat per cycle, so a full block
-takes at most 1024 of the 8192 cycles of a block period.
+needs 1024 of the 8192 cycles of a block period, and up to four more when it
+follows the previous block at once.
 
 The corner-turn buffer has two halves. The input fills half ``ip`` while the
 broadcast reads half ``bp``, and each pointer starts at half 0 after reset. At
 every block boundary the broadcast takes half ``bp`` if it is complete,
-broadcasts it for 16 frames, then frees it and toggles ``bp``. If half ``bp`` is
-not complete, it sends a zero block instead (all ``bc_data`` zero, ``bc_set``
-unchanged) and leaves ``bp`` as it is. A zero block while the output is live
-sets the UNDERFLOW flag and increments the underflow count.
+broadcasts it for 16 frames and frees it at the boundary that ends them, where
+it also toggles ``bp``. If half ``bp`` is not complete, it sends a zero block
+instead (all ``bc_data`` zero, ``bc_set`` unchanged) and leaves ``bp`` as it
+is. A zero block while the output is live sets the UNDERFLOW flag and
+increments the underflow count.
 
 
 4 Top-Level Units
@@ -492,9 +494,10 @@ the ``rst_n`` port of each slice, and each slice registers it again before use.
 
 Edge ``E0`` is the first rising ``clk`` edge at which ``rst_n`` is sampled high.
 The ``clk`` domain leaves reset after edge ``E0+1``, and the broadcast counter is
-at ``c = 0``, ``f = 0`` in the cycle after edge ``E0 + RESET_RELEASE_CYCLES``
-(a ``dbf_pkg`` constant). STATUS[11:8] shows ``f``. The ``hclk`` domain leaves reset
-after the second rising ``hclk`` edge at which ``hresetn`` is sampled high.
+at ``c = 0``, ``f = 0`` in the cycle after edge ``E0 + RESET_RELEASE_CYCLES``.
+``RESET_RELEASE_CYCLES`` (1 cycle) is a constant of ``dbf_pkg``. STATUS[11:8]
+shows ``f``. The ``hclk`` domain leaves reset after the second rising ``hclk``
+edge at which ``hresetn`` is sampled high.
 
 The crossing logic of each side is reset by either reset, the other domain's
 reset being synchronized into its own domain first. The following table gives
