@@ -40,6 +40,7 @@ FLAT_TOP_DIR     ?= $(DIE_TOP_DIR)
 FLAT_SLICE_DIR   ?= $(BUILD)/dbf_slice
 FLAT_SDC         ?= constraints/aurochs_dbf.func.sdc
 FLAT_LOG         ?= $(CHECKS_DIR)/flat_timing.log
+FLAT_CHECK       ?= flat_timing
 FLAT_REPORTS     ?= $(basename $(FLAT_LOG))
 
 TOP_STITCHED_NETLIST ?= $(BUILD)/aurochs_dbf/layout/3_2_stitch.v
@@ -65,9 +66,9 @@ DIE_RESET_STITCHED   ?= $(if $(DIE_ECO),yes)
 # need FILES,CHECK: a missing input fails that check
 need = @for file in $(1); do test -f $$file || { echo "CHECK $(2) FAIL - - (missing $$file)"; exit 1; }; done
 
-CHECK_TARGETS := check-flat-timing check-slvt-share check-utilization-placed check-utilization-routed check-channels \
-                 check-output-latency check-reset-sim check-reset-sim-gates check-scan-shift check-scan-shift-die \
-                 check-phy-ir check-slice-invariants check-sram-clocks check-spares check-mask-list
+CHECK_TARGETS := check-flat-timing check-flat-scan-enable check-slvt-share check-utilization-placed \
+                 check-utilization-routed check-channels check-output-latency check-reset-sim check-reset-sim-gates \
+                 check-scan-shift check-scan-shift-die check-phy-ir check-slice-invariants check-sram-clocks check-spares check-mask-list
 
 .PHONY: checks test-checks $(CHECK_TARGETS)
 
@@ -118,16 +119,28 @@ check-phy-ir:
 check-flat-timing:
 	@mkdir -p $(dir $(FLAT_LOG))
 	@PLATFORM_DIR=$(PLATFORM_DIR) PHY_VIEWS=$(abspath views/element_phy) SDC_FILE=$(abspath $(FLAT_SDC)) \
+	  FLAT_CHECK=$(FLAT_CHECK) \
 	  FLAT_SDC_FILE=$(abspath constraints/aurochs_dbf.flat.sdc) \
 	  REPORT_PREFIX=$(abspath $(FLAT_REPORTS)) \
 	  TOP_NETLIST=$(abspath $(FLAT_TOP_DIR))/6_final.v SLICE_NETLIST=$(abspath $(FLAT_SLICE_DIR))/6_final.v \
 	  TOP_SPEF_SLOW=$(abspath $(FLAT_TOP_DIR))/6_final_slow.spef TOP_SPEF_FAST=$(abspath $(FLAT_TOP_DIR))/6_final_fast.spef \
 	  SLICE_SPEF_SLOW=$(abspath $(FLAT_SLICE_DIR))/6_final_slow.spef SLICE_SPEF_FAST=$(abspath $(FLAT_SLICE_DIR))/6_final_fast.spef \
 	  $(LAYOUT) -exit -no_init -threads $(THREADS) scripts/checks/flat_timing.tcl > $(FLAT_LOG) 2>&1; status=$$?; \
-	  line=$$(grep '^CHECK flat_timing' $(FLAT_LOG) | tail -1); \
-	  if [ -z "$$line" ]; then echo "CHECK flat_timing FAIL - 0 (no result, exit $$status, see $(FLAT_LOG))"; exit 1; fi; \
-	  echo "$$line"; grep -A16 '^flat timing summary' $(FLAT_LOG) || true; \
+	  line=$$(grep '^CHECK $(FLAT_CHECK) ' $(FLAT_LOG) | tail -1); \
+	  if [ -z "$$line" ]; then echo "CHECK $(FLAT_CHECK) FAIL - 0 (no result, exit $$status, see $(FLAT_LOG))"; exit 1; fi; \
+	  echo "$$line"; grep -A16 '^flat timing summary\|^scan enable summary' $(FLAT_LOG) || true; \
 	  case "$$line" in *" PASS "*) test $$status -eq 0 ;; *) exit 1 ;; esac
+
+# The scan enable's transitions in shift mode, on the same flat views: every
+# SE pin of a scan flop or clock gate in both levels must end a path from
+# scan_en, with no setup miss at SS or hold miss at FF.
+SCAN_ENABLE_SDC ?= constraints/aurochs_dbf.shift.sdc
+SCAN_ENABLE_LOG ?= $(CHECKS_DIR)/flat_scan_enable.log
+
+.PHONY: check-flat-scan-enable
+check-flat-scan-enable:
+	@$(MAKE) --no-print-directory check-flat-timing FLAT_CHECK=flat_scan_enable FLAT_SDC=$(SCAN_ENABLE_SDC) \
+	  FLAT_LOG=$(SCAN_ENABLE_LOG)
 
 # ----------------------------------------------------------------------------
 # Clocks

@@ -10,11 +10,17 @@ set phy_corner   {slow ss fast ff}
 set lib_dates    {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 set fakerams     {fakeram_256x64 fakeram7_64x28 fakeram_256x128 fakeram7_128x64 fakeregfile_128x64}
 
+# FLAT_CHECK selects the whole functional check (flat_timing) or the scan
+# enable's transitions in shift mode (flat_scan_enable).
+set check flat_timing
+if {[info exists ::env(FLAT_CHECK)]} { set check $::env(FLAT_CHECK) }
+
 # Any missing input or tool error ends the run with a failing result line.
 proc fail {reason} {
-  puts "CHECK flat_timing FAIL - 0 ($reason)"
+  puts "CHECK $::check FAIL - 0 ($reason)"
   exit 1
 }
+if {$check ni {flat_timing flat_scan_enable}} { fail "unknown FLAT_CHECK $check" }
 
 foreach name {TOP_NETLIST SLICE_NETLIST TOP_SPEF_SLOW TOP_SPEF_FAST SLICE_SPEF_SLOW SLICE_SPEF_FAST SDC_FILE FLAT_SDC_FILE PHY_VIEWS REPORT_PREFIX} {
   if {![info exists ::env($name)]} { fail "$name is not set" }
@@ -107,6 +113,83 @@ set_propagated_clock [all_clocks]
 # The slice SRAM derates, which the die's mode files do not know
 if {[catch {read_sdc $::env(FLAT_SDC_FILE)} message]} { fail "SDC: $message" }
 
+# Worst slack of the paths that report_checks would list for these options
+proc worst_of {args} {
+  set worst inf
+  foreach path [find_timing_paths {*}$args -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  if {$worst == inf} { fail "no path for $args" }
+  return $worst
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable in shift mode
+# ----------------------------------------------------------------------------
+
+# Every SE pin of a scan flop or clock gate, in both levels, must end a
+# timed path from scan_en at both corners.
+if {$check eq "flat_scan_enable"} {
+  set scan_enable [get_ports scan_en]
+  set enable_pins {}
+  foreach cell [get_cells -hierarchical *] {
+    if {[string match {SDFH*} [get_property $cell ref_name]] || [string match {ICG*} [get_property $cell ref_name]]} {
+      lappend enable_pins [get_full_name $cell]/SE
+    }
+  }
+  if {![llength $enable_pins]} { fail "no scan flop or clock gate" }
+
+  foreach {title corner delay} {
+    "scan_en, setup at SS" slow max
+    "scan_en, hold at FF"  fast min} {
+    report_paths $title $corner [list -path_delay $delay -from $scan_enable -group_path_count 3 -digits 1] \
+      [list -path_delay $delay -from $scan_enable -group_path_count 10 -format end -digits 1]
+  }
+
+  set unreached {}
+  foreach {corner delay} {slow max fast min} {
+    set worst($corner) inf
+    set ended [dict create]
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -from $scan_enable \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+      dict set ended [get_full_name [get_property $path endpoint]] 1
+      set worst($corner) [expr {min($worst($corner), [get_property $path slack])}]
+    }
+    foreach pin $enable_pins {
+      if {![dict exists $ended $pin]} { lappend unreached "$pin ($corner)" }
+    }
+    set endpoints($corner) [dict size $ended]
+  }
+
+  # A corner with no path at all shows its slack as a dash.
+  set shown [dict create]
+  foreach corner {slow fast} {
+    dict set shown $corner [expr {$worst($corner) == inf ? "-" : [format %.1f $worst($corner)]}]
+  }
+  set least [expr {min($worst(slow), $worst(fast))}]
+  set least_shown [expr {$least == inf ? "-" : [format %.1f $least]}]
+  set reached [expr {[llength $enable_pins] - [llength [lsort -unique [lmap item $unreached {lindex $item 0}]]]}]
+  set note [format "setup ss %s ps, hold ff %s ps, %d of %d SE pins reached" \
+    [dict get $shown slow] [dict get $shown fast] $reached [llength $enable_pins]]
+  set summary [list "scan enable summary" \
+    [format "  %-24s %10d" enable_pins [llength $enable_pins]] \
+    [format "  %-24s %10d" endpoints_ss $endpoints(slow)] \
+    [format "  %-24s %10d" endpoints_ff $endpoints(fast)] \
+    [format "  %-24s %10d" unreached [llength $unreached]] \
+    [format "  %-24s %10s" setup_ss_ps [dict get $shown slow]] \
+    [format "  %-24s %10s" hold_ff_ps [dict get $shown fast]]]
+  puts [join $summary "\n"]
+  foreach pin [lrange $unreached 0 9] { puts "unreached: $pin" }
+
+  set verdict [expr {$least < 0 || [llength $unreached] ? "FAIL" : "PASS"}]
+  set result "CHECK flat_scan_enable $verdict $least_shown 0 ($note)"
+  foreach corner [dict keys $reports] {
+    add_to_report $corner [join [concat $summary [list $result]] "\n"]
+  }
+  puts $result
+  exit [expr {$verdict eq "FAIL"}]
+}
+
 # ----------------------------------------------------------------------------
 # Paths across the slice edge and into the PHY
 # ----------------------------------------------------------------------------
@@ -158,16 +241,6 @@ foreach corner [dict keys $corners] {
     set earliest [expr {min($earliest, [lindex [rise_arrival [get_full_name $pin] $corner] 0])}]
   }
   set lead($corner) [expr {$earliest - [lindex [rise_arrival u_phy/clk $corner] 1]}]
-}
-
-# Worst slack of the paths that report_checks would list for these options
-proc worst_of {args} {
-  set worst inf
-  foreach path [find_timing_paths {*}$args -group_path_count 1] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  if {$worst == inf} { fail "no path for $args" }
-  return $worst
 }
 
 set phy_setup  [worst_of -path_delay max -corner slow -to $phy_inputs]
