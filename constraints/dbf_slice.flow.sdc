@@ -29,6 +29,8 @@ set_input_delay {*}$clk_outside -max $slice_budget [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0             [get_ports scan_en]
 
 # scan_en changes only between shift and capture, at the 100 MHz shift rate,
-# and its setup is judged by the shift mode's constraints at sign-off. The flow
-# drops its setup check here and keeps the hold check of every shift path.
+# and its tree needs more than this 1 ns cycle. Sign-off times its setup and
+# hold in the shift mode, where it is a clk input with its port budget
+# and no case analysis. The flow drops its setup check here and keeps its
+# hold check and that of every shift path.
 set_false_path -setup -from [get_ports scan_en]

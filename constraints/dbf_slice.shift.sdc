@@ -17,11 +17,14 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 
-# ----------------------------------------------------------------------------
-# Mode
-# ----------------------------------------------------------------------------
-
-# Shift mode holds the scan enable high.
-set_case_analysis 1 [get_ports scan_en]
-
 source [file join [file dirname [info script]] dbf_slice.common.sdc]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# scan_en is high while the chains shift and falls for each capture cycle, so
+# it gets no case analysis here. Its transitions are timed into every scan
+# flop and clock gate with the slice's port budget.
+set_input_delay {*}$clk_outside -max $slice_budget [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0             [get_ports scan_en]

@@ -127,7 +127,7 @@ AHB-Lite            hclk     0 to 1600 ps           0 to 1600 ps          10 fF
 scan chains 0 to 9  clk      0 to 400 ps            0 to 400 ps           5 fF
 scan chain 10       hclk     0 to 400 ps            0 to 400 ps           5 fF
 resets              none     at most 1000 ps
-``scan_en``         none     constant in a mode
+``scan_en``         clk      0 to 400 ps in shift
 ==================  =======  =====================  ====================  =====
 
 
@@ -360,12 +360,16 @@ writes (``3_2_scan_chains.txt`` of each level). In revision 0x02 two of the
 top's ``clk`` spare flops hold FLAGS.SWITCHED and its clear pulse, in their
 places on the chain, so every length is that of revision 0x01.
 
-The constraints assume that ``scan_en`` changes only between shift and
-capture, at the 100 MHz shift rate. Sign-off holds it constant by case
-analysis in both modes (0 in ``func``, 1 in ``shift``), so its own transition
-is not timed there. The layout flow times it as a ``clk`` input with the
-400 ps port budget, keeps the hold check of every shift path and drops its
-setup check.
+In ``shift`` the tester drives both clocks in phase, and ``scan_en`` falls
+for each capture cycle and rises again for the next shift. It changes 0 to
+400 ps after the mean ``clk`` arrival at the die's registers, like the chain
+ends, and one enable serves both clock domains. Sign-off times its
+transitions in ``shift`` into every scan flop and clock gate of each level,
+the slice's with its 750 ps port budget, and ``make check-flat-scan-enable``
+times them flat from the die's port to every SE pin of both levels. In
+``func`` it is held low. The layout flow times it as a ``clk`` input at the
+functional period, repairs its hold and drops its setup check, because its
+tree spans the die and needs more than the 1 ns cycle.
 
 
 7 Switch-Over Sequence
@@ -632,7 +636,7 @@ Run") built the same layouts and gave SIGNOFF OPEN at both levels, because
 the die's testbench, which then tested the slice as ``u_slice0``, caught 25
 of the 30 mutants of the slice's draw.
 
-The following were not run on either outline: flat timing in shift mode,
-timing of the ``scan_en`` transition, gate simulation with delays (sign-off's
+The following were not run on either outline: flat timing in shift mode
+beyond the paths from ``scan_en``, gate simulation with delays (sign-off's
 and the project's gate simulations run without them), DRC over the whole
 die, and any analysis with the PHY's or the SRAMs' own views.

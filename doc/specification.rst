@@ -1279,7 +1279,7 @@ Item                   Figure            Notes
 =====================  ================  ==========================================
 ``clk``                1.0 GHz           uncertainty 30 ps setup, 8 ps hold
 ``hclk``               250 MHz           uncertainty 120 ps setup, 8 ps hold
-shift mode             100 MHz           both clocks, ``scan_en`` high
+shift mode             100 MHz           both clocks in phase, ``scan_en`` 400 ps
 carrier stream         400 ps            input and output delay
 AHB-Lite               1.6 ns            input and output delay
 slice output to PHY    3 cycles          limit 4, equal for all four slices

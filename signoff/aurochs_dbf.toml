@@ -32,3 +32,14 @@ report = "$build/signoff/$slice_run/report.json"
 workload = "+test=workload +case=full"
 from_ns  = 214051
 to_ns    = 222243
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Shift mode times the scan enable's transitions: a scan_en that arrives
+# 9.9 ns after the clock edge misses the 100 MHz cycle at the top's scan
+# flops and clock gates.
+[[fault]]
+patch = "tests/faults/late_scan_enable_top.patch"
+fails = "slack:setup/shift/SS"

@@ -14,3 +14,13 @@ include = ["signoff/dbf_slice.limits.toml", "signoff/dbf_slice.common.toml"]
 workload = "test=full"
 from_ns  = 32417
 to_ns    = 40609
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Shift mode times the scan enable's transitions: a scan_en that arrives
+# 9.9 ns after the clock edge misses the 100 MHz cycle at its scan flops.
+[[fault]]
+patch = "tests/faults/late_scan_enable_slice.patch"
+fails = "slack:setup/shift/SS"
