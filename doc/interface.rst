@@ -94,7 +94,8 @@ carrier's layer, taken from the active slot map (section 7.3).
 
 ``cin_ready`` falls while a new block waits for its half of the corner-turn
 buffer to be freed by the broadcast, while the ``clk`` domain is in reset, and
-for up to four cycles at the start of a block, until the previous block's
+for up to five cycles at the start of a block that follows the previous
+block at once, because its first beats are held until the previous block's
 ``cin_last`` beat has left the write stage. No beat is ever lost to
 back-pressure. At most four beats of a block, its first included, are accepted
 while it waits for its half.

@@ -90,9 +90,9 @@ cycle with ``c = 0`` and ``f = 0``.
 
 The rates follow from the frame. A slice delivers one sample per cycle, which
 is 64 samples for each of its eight elements per frame, or 125 MS/s per
-element. A block holds at most 2 layers x 64 slots x 8 frame pairs = 1024
-input beats. The input writes at most one beat per cycle, so a full block
-needs 1024 of the 8192 cycles of a block period, and up to four more when it
+element. A block writes at most 2 layers x 64 slots x 8 frame pairs = 1024
+positions. The input writes at most one beat per cycle, so a full block
+needs 1024 of the 8192 cycles of a block period, and up to five more when it
 follows the previous block at once.
 
 The corner-turn buffer has two halves. The input fills half ``ip`` while the
