@@ -47,11 +47,11 @@ dbf_slice,cell_area_um2,5476.47
 dbf_slice,core_area_um2,21972.1
 dbf_slice,die_area_um2,22617.2
 dbf_slice,excepted_endpoints,0
-dbf_slice,exceptions,2
+dbf_slice,exceptions,1
 dbf_slice,hold_slack_ns,0.00807
 dbf_slice,period_ns,1
 dbf_slice,power_mw,63.9948
 dbf_slice,setup_slack_ns,0.01702
 dbf_slice,synth_cells,29407
-dbf_slice,timed_endpoints,32888
+dbf_slice,timed_endpoints,40873
 dbf_slice,wire_length_um,202100

@@ -80,8 +80,7 @@ reason = "the flops are swapped for scan flops and stitched after the floorplan"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
-modes  = ["func"]
-reason = "raw resets, asserted asynchronously outside, each into its own two-flop synchronizer"
+reason = "raw resets, asserted asynchronously outside in both modes, each into its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
