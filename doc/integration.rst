@@ -636,6 +636,11 @@ Run") built the same layouts and gave SIGNOFF OPEN at both levels, because
 the die's testbench, which then tested the slice as ``u_slice0``, caught 25
 of the 30 mutants of the slice's draw.
 
+The transitions of ``scan_en`` were first timed, at both levels and flat, in
+a clean sign-off run of commit 44416ab on the layouts of release 1.4, which
+gave SIGNOFF PASS for the slice, the base top and eco1 (run record "Scan
+Enable Sign-Off Run").
+
 The following were not run on either outline: flat timing in shift mode
 beyond the paths from ``scan_en``, gate simulation with delays (sign-off's
 and the project's gate simulations run without them), DRC over the whole

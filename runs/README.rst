@@ -47,6 +47,9 @@ eco1 trial 3       aurochs_dbf   ECO        +214.7    0          +10.5      n.a.
 release 1.4 slice  dbf_slice     sign-off   +17.0     0          +8.1       0         0         5,476.5     release14.rst
 release 1.4 top    aurochs_dbf   sign-off   +216.6    0          +10.1      0         0         1,608.3     release14.rst
 release 1.4 eco1   aurochs_dbf   sign-off   +216.5    0          +10.1      0         0         1,608.3     release14.rst
+scan_en slice      dbf_slice     sign-off   +17.0     0          +8.1       0         0         5,476.5     scan_enable.rst
+scan_en top        aurochs_dbf   sign-off   +216.6    0          +10.1      0         0         1,608.3     scan_enable.rst
+scan_en eco1       aurochs_dbf   sign-off   +216.5    0          +10.1      0         0         1,608.3     scan_enable.rst
 =================  ============  =========  ========  =========  =========  ========  ========  ==========  ========================
 
 Area is the standard-cell area without taps, fill and macros. The synthesis
@@ -72,4 +75,7 @@ change eco1 on the top of release 1.3, is in ``release14.rst``. Its ECO rows
 are the ECO stage's own figures: trial 1 took the ``cfg`` cluster's NAND2
 for the answer bit, trial 3 is the change list as released, and the global
 router runs only incrementally there, so no overflow is given. The router
-left no marker on a changed net in either.
+left no marker on a changed net in either. The sign-off run in which the shift mode
+first times the transitions of ``scan_en``, on the layouts of release 1.4,
+is in ``scan_enable.rst``. Its rows give the functional figures, which are
+those of release 1.4, and the record gives the ``scan_en`` paths.

@@ -28,26 +28,29 @@ in release 1.4. In release 1.3 the slice flow places the spare
 cells and the check tests include the spare check's failure test. A run of
 commit 28029e8, beside the sign-off run of the second release 1.2 attempt,
 passed all nine steps too, in 13 min 59 s.
+A run of a clean clone of commit 44416ab, with an empty ``HOME`` and the
+whole of it beside a ``make signoff`` of the development build, passed all
+eleven steps in 15 min 53 s (run record "Scan Enable Sign-Off Run").
 In release 1.1 the bench step runs the
 slice's own testbench and mutant check as well (230 s of its 603 s, beside
 368 s for the die's), and the check tests include the hand-off SDC test.
 
-======================  ==============  ==============  ==============  ==============  ==============  ==============
-Step                    Before          Release 1.0     Release 1.1     Release 1.2     Release 1.3     Release 1.4
-======================  ==============  ==============  ==============  ==============  ==============  ==============
-ci-model                n.a.            6 s             10 s            12 s            11 s            10 s
-ci-bench                476 s           410 s           603 s           612 s           569 s           574 s
-ci-bench-eco            n.a.            n.a.            n.a.            n.a.            n.a.            414 s
-ci-slice-place          n.a.            34 s            27 s            34 s            24 s            25 s
-ci-equivalence          n.a.            17 s            18 s            18 s            14 s            16 s
-ci-early-slice          n.a.            146 s           112 s           111 s           92 s            106 s
-ci-early-top            n.a.            87 s            54 s            46 s            49 s            53 s
-ci-early-eco            n.a.            n.a.            n.a.            n.a.            n.a.            56 s
-ci-floorplan            153 s           7 s             6 s             5 s             4 s             4 s
-ci-floorplan-fails      n.a.            6 s             5 s             4 s             4 s             4 s
-ci-check-tests          n.a.            129 s           72 s            62 s            80 s            91 s
-whole run               about 25 min    14 min 1 s      15 min 7 s      15 min 4 s      14 min 7 s      22 min 33 s
-======================  ==============  ==============  ==============  ==============  ==============  ==============
+======================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+Step                    Before          Release 1.0     Release 1.1     Release 1.2     Release 1.3     Release 1.4     Commit 44416ab
+======================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+ci-model                n.a.            6 s             10 s            12 s            11 s            10 s            8 s
+ci-bench                476 s           410 s           603 s           612 s           569 s           574 s           484 s
+ci-bench-eco            n.a.            n.a.            n.a.            n.a.            n.a.            414 s           292 s
+ci-slice-place          n.a.            34 s            27 s            34 s            24 s            25 s            11 s
+ci-equivalence          n.a.            17 s            18 s            18 s            14 s            16 s            9 s
+ci-early-slice          n.a.            146 s           112 s           111 s           92 s            106 s           51 s
+ci-early-top            n.a.            87 s            54 s            46 s            49 s            53 s            28 s
+ci-early-eco            n.a.            n.a.            n.a.            n.a.            n.a.            56 s            29 s
+ci-floorplan            153 s           7 s             6 s             5 s             4 s             4 s             2 s
+ci-floorplan-fails      n.a.            6 s             5 s             4 s             4 s             4 s             2 s
+ci-check-tests          n.a.            129 s           72 s            62 s            80 s            91 s            37 s
+whole run               about 25 min    14 min 1 s      15 min 7 s      15 min 4 s      14 min 7 s      22 min 33 s     15 min 53 s
+======================  ==============  ==============  ==============  ==============  ==============  ==============  ==============
 
 Release 1.4 adds two steps for eco1: the bench, coverage and mutants of the
 ECO's patched copy (``ci-bench-eco``) and the early checks on its synthesis
