@@ -339,6 +339,8 @@ The die has two modes. In ``func`` ``scan_en`` is low and the clocks run at
 their functional rates. In ``shift`` ``scan_en`` is high, both clocks run at
 100 MHz and ``scan_en`` holds every clock gate open. Shift mode leaves every
 register undefined, so both resets are applied before functional operation.
+It can also write the SRAMs, whose write enables come from scan flops, so the
+slot maps, weights and coefficients are loaded again after it.
 The scan flops have no asynchronous reset, and no chain mixes clock domains.
 The chains are stitched by location after the first global placement and are
 non-inverting. The following table gives them.
